@@ -59,3 +59,17 @@ load_ff = 20
 figure = "iteration_cycles_over_budget"   # an iteration takes at most 2160/P + 60 cycles
 value = "bench_iteration_cycles - (2160.0 / bench_check_units + 60.0)"
 max = 0
+
+# OUTLINE
+# Set at RTL freeze: 3,442,439 um2 placed over both levels at 63% utilization is
+# 5,464,189 um2 of core outside the keep-out; with the 350 x 350 um keep-out this
+# is 5,586,689 um2, about 2990 x 1869 um at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 5590000
+
+[[goal]]
+figure = "die_aspect_ratio"                # 1.6:1, long side east-west
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

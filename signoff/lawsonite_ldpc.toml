@@ -116,12 +116,3 @@ reason = "every AXI4-Lite access completes with OKAY; unmapped addresses read 0 
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has bits above 15"
-
-# OUTLINE
-# The goal set at RTL freeze from the placed area of both levels on the r06 layout (r07): 1,845,767 um2 of
-# ldpc_core's cells, 1,567,183 um2 of its 17 SRAMs and 29,489 um2 of the top's cells, 3,442,439 um2 in all. At 63%
-# that needs 5,464,189 um2 of core less the keep-out; with the 350 x 350 um keep-out, a die of 5,586,689 um2, or
-# 2990 x 1869 um at 1.6:1.
-[[goal]]
-figure = "die_area_um2"
-max = 5590000
