@@ -68,6 +68,12 @@ ROUTE_SCRIPTS     := flow/common/libraries.tcl flow/common/timing_report.tcl flo
                      flow/common/summary.tcl flow/common/route_settings.tcl
 FINISH_SCRIPTS    := flow/common/finish.tcl flow/common/lef.tcl flow/common/merge_gds.py
 VIEW_SCRIPTS      := flow/common/views.tcl flow/common/libraries.tcl
+ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/route_settings.tcl \
+                     flow/common/timing_report.tcl flow/common/clock_report.tcl flow/common/summary.tcl
+
+# The routed database after the ECO stage, which every view is made from
+ROUTED_DB_ldpc_core      := $(BUILD)/ldpc_core/eco/ldpc_core.odb
+ROUTED_DB_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb
 
 # The record of each stage: the command, the commit and what was not committed
 define stage_record
@@ -86,7 +92,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs of $(1:.sum=) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish views abstract images readme-image check-floorplan check-layout ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views abstract images readme-image check-floorplan check-layout ci clean FORCE
 all: views images
 
 # LEVEL STAGES
@@ -160,14 +166,26 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route.sum
 	@cat $$(@D)/summary.rpt
 	@touch $$@
 
-$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/route/done $(if $(filter lawsonite_ldpc,$(1)),$(BUILD)/ldpc_core/finish/done) FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(FINISH_SCRIPTS) $$(TOOL_FILES) $(if $(filter lawsonite_ldpc,$(1)),$$(CORE_GDS)))
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route/done FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(TOOL_FILES))
+
+$(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco.sum
+	@rm -rf $$(@D); mkdir -p $$(@D)
+	@echo "ECO of $(1)"
+	$$(call stage_record,$$(@D))
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/route/$(1).odb \
+	  $$(call pnr_run,flow/common/eco.tcl,$$(@D)/eco.log)
+	@cat $$(@D)/eco.rpt
+	@touch $$@
+
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco/done $(if $(filter lawsonite_ldpc,$(1)),$(BUILD)/ldpc_core/finish/done) FORCE
+	$$(call content_stamp,$$@,$$(ROUTED_DB_$(1)) $$(FINISH_SCRIPTS) $$(TOOL_FILES) $(if $(filter lawsonite_ldpc,$(1)),$$(CORE_GDS)))
 
 $(BUILD)/$(1)/finish/done: $(BUILD)/$(1)/finish.sum
 	@rm -rf $$(@D) $(BUILD)/$(1)/final; mkdir -p $$(@D) $(BUILD)/$(1)/final
 	@echo "GDS, DEF and netlist of $(1)"
 	$$(call stage_record,$$(@D))
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/final FLOW_INPUT=$(BUILD)/$(1)/route/$(1).odb \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1)/final FLOW_INPUT=$$(ROUTED_DB_$(1)) \
 	  $$(call pnr_run,flow/common/finish.tcl,$$(@D)/finish.log)
 	@klayout -b -r flow/common/merge_gds.py -rd design=$(BUILD)/$(1)/final/$(1).def \
 	  -rd lefs="$$(TECH_LEF) $$(CELL_LEF) $$(MACRO_LEFS) $(if $(filter lawsonite_ldpc,$(1)),$$(CORE_LEF))" \
@@ -177,12 +195,12 @@ $(BUILD)/$(1)/finish/done: $(BUILD)/$(1)/finish.sum
 	@tail -n 1 $$(@D)/merge_gds.log
 	@touch $$@
 
-$(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/route/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).def flow/common/image.tcl flow/common/lef.tcl)
+$(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/eco/done FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/eco/$(1).def flow/common/image.tcl flow/common/lef.tcl)
 
 $(BUILD)/$(1)/image/done: $(BUILD)/$(1)/image.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_INPUT=$(BUILD)/$(1)/route/$(1).def \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_INPUT=$(BUILD)/$(1)/eco/$(1).def \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit flow/common/image.tcl \
 	  > $$(@D)/image.log 2>&1 || { tail -n 20 $$(@D)/image.log; exit 1; }
 	@touch $$@
@@ -193,9 +211,10 @@ pdn-$(1): $(BUILD)/$(1)/pdn/done
 place-$(1): $(BUILD)/$(1)/place/done
 cts-$(1): $(BUILD)/$(1)/cts/done
 route-$(1): $(BUILD)/$(1)/route/done
+eco-$(1): $(BUILD)/$(1)/eco/done
 finish-$(1): $(BUILD)/$(1)/finish/done
 image-$(1): $(BUILD)/$(1)/image/done
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) image-$(1)
 
 endef
 
@@ -204,8 +223,8 @@ $(foreach level,ldpc_core lawsonite_ldpc,$(eval $(call level_stages,$(level))))
 # BLOCK VIEWS
 # The abstract and one timing view a corner, each corner in a session of its
 # own, so that each view holds its own corner's delays
-$(BUILD)/ldpc_core/abstract.sum: $(BUILD)/ldpc_core/route/done FORCE
-	$(call content_stamp,$@,$(BUILD)/ldpc_core/route/ldpc_core.odb $(sort $(SDC_FILES_ldpc_core)) $(VIEW_SCRIPTS) $(TOOL_FILES))
+$(BUILD)/ldpc_core/abstract.sum: $(BUILD)/ldpc_core/eco/done FORCE
+	$(call content_stamp,$@,$(ROUTED_DB_ldpc_core) $(sort $(SDC_FILES_ldpc_core)) $(VIEW_SCRIPTS) $(TOOL_FILES))
 
 $(BUILD)/ldpc_core/abstract/done: $(BUILD)/ldpc_core/abstract.sum
 	@rm -rf $(@D); mkdir -p $(@D)
@@ -213,7 +232,7 @@ $(BUILD)/ldpc_core/abstract/done: $(BUILD)/ldpc_core/abstract.sum
 	$(call stage_record,$(@D))
 	@for corner in slow typ fast; do \
 	  FLOW_LEVEL=ldpc_core FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_ldpc_core) FLOW_CORNER=$$corner \
-	  FLOW_INPUT=$(BUILD)/ldpc_core/route/ldpc_core.odb \
+	  FLOW_INPUT=$(ROUTED_DB_ldpc_core) \
 	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 	@grep -h "insertion" $(@D)/views_*.log
@@ -227,7 +246,7 @@ abstract: $(BUILD)/ldpc_core/abstract/done
 VIEWS := $(BUILD)/views
 
 $(BUILD)/lawsonite_ldpc/abstract.sum: $(BUILD)/lawsonite_ldpc/finish/done FORCE
-	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(VIEW_SCRIPTS) $(TOOL_FILES))
+	$(call content_stamp,$@,$(ROUTED_DB_lawsonite_ldpc) $(sort $(SDC_FILES_lawsonite_ldpc)) $(VIEW_SCRIPTS) $(TOOL_FILES))
 
 $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 	@rm -rf $(@D); mkdir -p $(@D)
@@ -235,7 +254,7 @@ $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 	$(call stage_record,$(@D))
 	@for corner in slow typ fast; do \
 	  FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) FLOW_CORNER=$$corner \
-	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb \
+	  FLOW_INPUT=$(ROUTED_DB_lawsonite_ldpc) \
 	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 	@touch $@
@@ -263,6 +282,7 @@ pdn:       $(addprefix pdn-,$(LEVEL))
 place:     $(addprefix place-,$(LEVEL))
 cts:       $(addprefix cts-,$(LEVEL))
 route:     $(addprefix route-,$(LEVEL))
+eco:       $(addprefix eco-,$(LEVEL))
 finish:    $(addprefix finish-,$(LEVEL))
 views:     $(addprefix views-,$(LEVEL))
 images:    $(addprefix image-,$(LEVEL))
@@ -283,9 +303,9 @@ check-layout: finish-ldpc_core finish-lawsonite_ldpc
 
 # README PICTURE
 # A small picture of the routed block, committed as runs/ldpc_core.png
-readme-image: $(BUILD)/ldpc_core/route/done
+readme-image: $(BUILD)/ldpc_core/eco/done
 	@mkdir -p $(BUILD)/readme
-	@FLOW_LEVEL=ldpc_core FLOW_RESULTS=$(BUILD)/readme FLOW_INPUT=$(BUILD)/ldpc_core/route/ldpc_core.def \
+	@FLOW_LEVEL=ldpc_core FLOW_RESULTS=$(BUILD)/readme FLOW_INPUT=$(BUILD)/ldpc_core/eco/ldpc_core.def \
 	  FLOW_IMAGE_PIXELS=480 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit flow/common/image.tcl \
 	  > $(BUILD)/readme/image.log 2>&1 || { tail -n 20 $(BUILD)/readme/image.log; exit 1; }
@@ -301,3 +321,4 @@ clean:
 FORCE:
 include mk/checks.mk
 include tools/equiv.mk
+include mk/signoff.mk

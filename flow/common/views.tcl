@@ -14,7 +14,9 @@ if {$level eq "lawsonite_ldpc"} {
     read_liberty $::env(CORE_LIB_$corner_name)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/${level}_$corner.spef
+read_spef $results/${level}_$corner.spef
 
 # CONSTRAINTS
 # The view must not carry the driving cell of the level's own constraints,

@@ -42,16 +42,6 @@ set overflow [route_globally $results/congestion.rpt]
 # DETAILED ROUTE
 detailed_route -output_drc $results/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 
-# REPAIR ON ROUTES
-# The extracted clock trees differ from their estimates, so setup and hold
-# are repaired once more on the routes, with the same hold margin at the
-# SRAM inputs.
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_pins
-set cells_before_repair [llength [$block getInsts]]
-repair_routed_timing -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-set routed_repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
-set_clock_uncertainty -hold $hold_uncertainty $sram_pins
-
 # FILLERS
 # Fillers close the rows once the cells stand. Decap cells stay out, since
 # their Metal1 breaks the kit's rule M1.b.
@@ -66,7 +56,9 @@ set antenna_violations [check_antennas -report_file $results/antenna.rpt]
 check_wiring
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/ldpc_core.spef
+read_spef $results/ldpc_core.spef
 source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
 source flow/common/summary.tcl
