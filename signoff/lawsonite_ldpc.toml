@@ -78,14 +78,14 @@ lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/l
 # nearest 1/4 and 3/4 of the height, and a VSS tap beside each. The grid's other pins, where the straps meet the
 # die's edge, feed nothing.
 [power]
-sources.VDD = [["TopMetal2", 386.52, 17.78], ["TopMetal2", 1159.56, 17.78], ["TopMetal2", 1932.60, 17.78],
-               ["TopMetal2", 2705.64, 17.78]]
-sources.VDD_DEC = [["TopMetal2", 515.36, 458.99], ["TopMetal2", 1546.08, 458.99], ["TopMetal2", 2576.80, 458.99],
-                   ["TopMetal2", 515.36, 1379.39], ["TopMetal2", 1546.08, 1379.39], ["TopMetal2", 2576.80, 1379.39]]
-sources.VSS = [["TopMetal2", 386.52, 37.78], ["TopMetal2", 1159.56, 37.78], ["TopMetal2", 1932.60, 37.78],
-               ["TopMetal2", 2705.64, 37.78], ["TopMetal2", 515.36, 482.00], ["TopMetal2", 1546.08, 482.00],
-               ["TopMetal2", 2576.80, 482.00], ["TopMetal2", 515.36, 1402.40], ["TopMetal2", 1546.08, 1402.40],
-               ["TopMetal2", 2576.80, 1402.40]]
+sources.VDD = [["TopMetal2", 373.68, 17.78], ["TopMetal2", 1121.04, 17.78], ["TopMetal2", 1868.40, 17.78],
+               ["TopMetal2", 2615.76, 17.78]]
+sources.VDD_DEC = [["TopMetal2", 498.24, 465.61], ["TopMetal2", 1494.72, 465.61], ["TopMetal2", 2491.20, 465.61],
+                   ["TopMetal2", 498.24, 1399.21], ["TopMetal2", 1494.72, 1399.21], ["TopMetal2", 2491.20, 1399.21]]
+sources.VSS = [["TopMetal2", 373.68, 37.78], ["TopMetal2", 1121.04, 37.78], ["TopMetal2", 1868.40, 37.78],
+               ["TopMetal2", 2615.76, 37.78], ["TopMetal2", 498.24, 488.95], ["TopMetal2", 1494.72, 488.95],
+               ["TopMetal2", 2491.20, 488.95], ["TopMetal2", 498.24, 1422.55], ["TopMetal2", 1494.72, 1422.55],
+               ["TopMetal2", 2491.20, 1422.55]]
 
 # CROSSINGS
 [[crossing]]

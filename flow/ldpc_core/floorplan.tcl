@@ -80,16 +80,20 @@ lassign [macro_size $bank_master] bank_width bank_height
 lassign [macro_size $product_master] product_width product_height
 lassign [macro_size $input_master] input_width input_height
 
+# Tier 1 also holds the output buffer at its east end, so it is 40 um taller
+# than the other two.
 set tier_height [expr {($core_north - $core_south) / 3.0}]
-set strip_west  700.0
+set tier_edges [list $core_south [expr {$core_south + $tier_height - 20.0}] \
+                    [expr {$core_south + 2 * $tier_height + 20.0}] $core_north]
+set strip_west  640.0
 set strip_gap   20.0                     ;# between macros of one strip
 set back_gap    5.0                      ;# half of the 10 um between back-to-back strips
 set halo        10.0
 set pin_halo    40.0
 
 for {set tier 0} {$tier < 3} {incr tier} {
-    set tier_south [expr {$core_south + $tier * $tier_height}]
-    set tier_north [expr {$core_south + ($tier + 1) * $tier_height}]
+    set tier_south [lindex $tier_edges $tier]
+    set tier_north [lindex $tier_edges [expr {$tier + 1}]]
     set product_y [expr {$tier == 0 ? $core_south : $tier_south + $back_gap}]
     set bank_y [expr {($tier == 2 ? $core_north : $tier_north - $back_gap) - $bank_height}]
     set tier_bottom($tier) [expr {$tier == 0 ? 0.0 : $tier_south}]
@@ -192,10 +196,11 @@ source flow/common/scan_swap.tcl
 # UNIT REGIONS
 # Every cell goes to one region. A tier runs from the middle of one back-to-back
 # gap to the next, so the room east of its partial-product strip is its own,
-# and holds its check-node unit and bank. The output buffer has the column
-# east of the bank strips, beside the out_* pins. The west region holds the variable nodes, input buffer,
-# sequencer and memory BIST, whose broadcast bus reaches the tiers only past
-# the strips' west ends. The regions steer global placement only, and the
+# and holds its check-node unit and bank. The output buffer takes the east end
+# of tier 1 below its bank strip, beside the out_* pins, since out_ready
+# drives all 720 serializer flops within the port budget. The west region
+# holds the variable nodes, input buffer, sequencer and memory BIST, whose
+# broadcast bus reaches the tiers only past the strips' west ends. The regions steer global placement only, and the
 # placement stage drops them before legalization.
 proc add_region {name box patterns} {
     set block [ord::get_db_block]
@@ -224,13 +229,15 @@ proc add_region {name box patterns} {
 }
 
 set region_boxes {}
-set east_west [expr {$strip_west + $bank_strip_width + $halo}]
+set output_width 470.0
+set output_west [expr {$die_width - $output_width}]
 for {set tier 0} {$tier < 3} {incr tier} {
-    set box [list $strip_west $tier_bottom($tier) $east_west $tier_top($tier)]
+    set east [expr {$tier == 1 ? $output_west : $die_width}]
+    set box [list $strip_west $tier_bottom($tier) $east $tier_top($tier)]
     add_region tier_$tier $box [list "g_row\\\[$tier\\\].u_cnu.*" "g_row\\\[$tier\\\].u_bank.*"]
     lappend region_boxes tier_$tier $box
 }
-set box [list $east_west 0 $die_width [lindex $keepout 1]]
+set box [list $output_west $tier_bottom(1) $die_width $band_north(1)]
 add_region east $box u_output_buffer.*
 lappend region_boxes east $box
 set box [list 0 0 $strip_west $die_height]

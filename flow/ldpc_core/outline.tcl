@@ -1,6 +1,6 @@
 # BLOCK OUTLINE
-# The height is the top's core less the 60 um south strip. The width leaves a
-# column east of the bank strips for the output buffer. The width is a whole
-# number of sites and the height of Metal1 tracks.
-set die_width  3011.52
-set die_height 1779.12
+# The top's die of 2989.44 x 1867.32 um (1.60:1) less its 40.32 um columns and
+# 60.90 um south strip. The width is a whole number of sites and the height
+# of Metal1 tracks.
+set die_width  2908.80
+set die_height 1806.42

@@ -160,7 +160,7 @@ foreach region [$block getRegions] {
 # region but the driver's, at the region's west end, which the other regions
 # reach without crossing a strip. Left to electrical repair, the trees of the
 # reset, scan enable and BIST nets join loads across a strip, through the
-# gaps between its macros. The east column is entered from tier 1.
+# gaps between its macros.
 proc region_of {inst} {
     set group [$inst getGroup]
     if {$group ne "NULL"} {
@@ -178,10 +178,6 @@ proc region_of {inst} {
 foreach {name box} $region_boxes {
     lassign $box x1 y1 x2 y2
     set entry_y [expr {($y1 + $y2) / 2.0 / $dbu}]
-    if {$name eq "east"} {
-        lassign [dict get $region_boxes tier_1] tier_x1 tier_y1 tier_x2 tier_y2
-        set entry_y [expr {($tier_y1 + $tier_y2) / 2.0 / $dbu}]
-    }
     set region_entry($name) [list [expr {$x1 / double($dbu) + 20.0}] $entry_y]
 }
 set fanout_least 8
