@@ -18,6 +18,7 @@ source flow/common/route_settings.tcl
 # build, and a trial can raise them to see the stage change a layout.
 set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin  [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 0.0}]
+set limit_margin 15
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/routed.spef
@@ -29,6 +30,8 @@ proc worst_slack {delay scene} {
 }
 set setup_before [worst_slack max slow]
 set hold_before  [worst_slack min fast]
+set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                       [sta::max_fanout_violation_count]]
 puts [format "before the ECO: setup %.3f ns (slow), hold %.3f ns (fast)" $setup_before $hold_before]
 
 # Each cell's master before the repair, to list what the repair changed
@@ -40,22 +43,22 @@ foreach inst [$block getInsts] {
 set record [open $results/eco.rpt w]
 puts $record "level          $level"
 puts $record [format "before         setup %.3f ns slow, hold %.3f ns fast" $setup_before $hold_before]
-puts $record [format "margins        setup %.3f ns, hold %.3f ns" $setup_margin $hold_margin]
+puts $record [format "limits before  %d slew, %d capacitance, %d fanout violations" {*}$limits_before]
+puts $record [format "margins        setup %.3f ns, hold %.3f ns, slew and capacitance %d%%" \
+                  $setup_margin $hold_margin $limit_margin]
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
-    puts $record "changes        none: no setup or hold path below its margin"
-    set router_violations 0
-    set eco_changed 0
-} else {
-    set eco_changed 1
-
-    # REPAIR
-    # Only the new and resized cells may move: every other cell is locked
-    # while the placement is legalized.
-    remove_fillers
-    global_route -start_incremental
+# REPAIR
+# The design repair keeps a share of each slew and load limit in hand,
+# because sign-off's extraction reads slews up to an eighth above the
+# flow's. Only the new and resized cells may move: every other cell is
+# locked while the placement is legalized.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
-
+}
+if {$hold_before < $hold_margin} {
     # The SRAM inputs keep 0.1 ns of hold in hand, as in the earlier stages
     set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] \
                        -filter "direction == input && name =~ *CLK"]
@@ -67,17 +70,24 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
     if {[llength $sram_pins]} {
         set_clock_uncertainty -hold $hold_uncertainty $sram_pins
     }
+}
 
-    set changed_nets {}
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]} {
-            lappend moved $inst
-        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            lappend moved $inst
-        }
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        lappend moved $inst
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend moved $inst
     }
+}
+if {![llength $moved]} {
+    puts $record "changes        none: no limit broken and no setup or hold path below its margin"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+} else {
+    set changed_nets {}
     set locked {}
     foreach inst [$block getInsts] {
         if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -148,6 +158,8 @@ source flow/common/clock_report.tcl
 source flow/common/timing_report.tcl
 source flow/common/summary.tcl
 puts $record [format "after          setup %.3f ns slow, hold %.3f ns fast" $setup_worst $hold_worst]
+puts $record [format "limits after   %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
+                  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 puts $record "router DRC     $router_violations"
 puts $record "antennas       $antenna_violations"
 close $record
