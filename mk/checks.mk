@@ -188,26 +188,75 @@ endif
 # Static drop of VDD and VDD_DEC at 1.25 times the workload's power, which is
 # the peak of both rails (doc/specification.rst, IR drop). The instance power
 # comes from each level's sign-off power report of the final layout; name the
-# run's folder with IR_SIGNOFF_ldpc_core and IR_SIGNOFF_lawsonite_ldpc. The
-# negative control feeds the same layouts ten times that power, which must fail.
+# run's folder with IR_SIGNOFF_ldpc_core and IR_SIGNOFF_lawsonite_ldpc, and
+# the top's configuration of that run (its taps) with IR_TOP_CONFIG. The
+# top's straps over ldpc_core draw the current of each of its pins, taken from
+# the branch currents of ldpc_core's own grid analysis. The negative controls
+# feed the same layouts ten times that power, and pin currents with a tenth of
+# their branches left out, which must both fail.
 IR_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core
 IR_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc
+IR_CURRENT_VDD_DEC        ?= $(IR_SIGNOFF_ldpc_core)/ir/VDD_DEC.current.csv
+IR_CURRENT_VSS            ?= $(IR_SIGNOFF_ldpc_core)/ir/VSS.current.csv
+IR_TOP_CONFIG             ?= signoff/lawsonite_ldpc.toml
 IR_ARGS = --power-core $(IR_SIGNOFF_ldpc_core)/power/instances.tsv \
           --power-top $(IR_SIGNOFF_lawsonite_ldpc)/power/instances.tsv \
+          --report-top $(IR_SIGNOFF_lawsonite_ldpc)/report.json \
           --def-core $(DEF_ldpc_core) --def-top $(DEF_lawsonite_ldpc) \
           --block-lef $(CORE_LEF) --block-lib $(CORE_LIB_TYP) --tech-lef $(TECH_LEF) \
-          --top-config signoff/lawsonite_ldpc.toml \
+          --top-config $(IR_TOP_CONFIG) \
           --openroad $(OPENROAD) --threads $(CHECK_THREADS)
+IR_SHORT_VSS = $(CHECKS_SCRATCH)/ir_maps_fault/VSS.current.csv
 
 .PHONY: ir-maps ir-maps-fault
 ir-maps:
 	@rm -rf $(CHECKS)/ir_maps
-	@python3 scripts/ir_maps.py $(IR_ARGS) --scale 1.25 --out $(CHECKS)/ir_maps
+	@python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_CURRENT_VSS) \
+	  --scale 1.25 --out $(CHECKS)/ir_maps
 
 ir-maps-fault:
-	@rm -rf $(CHECKS)/ir_maps_fault
-	@! python3 scripts/ir_maps.py $(IR_ARGS) --scale 12.5 --out $(CHECKS)/ir_maps_fault \
+	@rm -rf $(CHECKS)/ir_maps_fault $(CHECKS)/ir_maps_fault_current $(CHECKS_SCRATCH)/ir_maps_fault
+	@! python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_CURRENT_VSS) \
+	  --scale 12.5 --out $(CHECKS)/ir_maps_fault \
 	  || { echo "ten times the scaled power passed the IR maps"; exit 1; }
 	@grep -q ' FAIL ' $(CHECKS)/ir_maps_fault/report.txt \
 	  || { echo "the IR maps failed for another reason than the drop"; cat $(CHECKS)/ir_maps_fault/report.txt; exit 1; }
 	@echo "IR maps: ten times the power fails on the drop"
+	@$(call require,$(IR_CURRENT_VSS),ldpc_core VSS branch currents)
+	@mkdir -p $(dir $(IR_SHORT_VSS))
+	@awk -F, 'NR == 1 || $$4 != "TopMetal1" || ++count % 10' $(IR_CURRENT_VSS) > $(IR_SHORT_VSS)
+	@! cmp -s $(IR_CURRENT_VSS) $(IR_SHORT_VSS)
+	@! python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_SHORT_VSS) \
+	  --scale 1.25 --out $(CHECKS)/ir_maps_fault_current \
+	  || { echo "pin currents short of the block's power passed the IR maps"; exit 1; }
+	@grep -q 'VSS pin currents do not add up' $(CHECKS)/ir_maps_fault_current/report.txt \
+	  || { echo "the IR maps failed for another reason than the pin currents"; \
+	       cat $(CHECKS)/ir_maps_fault_current/report.txt; exit 1; }
+	@echo "IR maps: pin currents short of the block's power fail"
+
+# SRAM TIMING
+# Setup and hold at the SRAM pins, the SRAMs' clock lead over their registers
+# and the delay cells at their inputs, on ldpc_core's final netlist, one corner
+# a session. The negative control adds 2 ns of uncertainty, which must fail.
+SRAM_ARGS = SRAM_NETLIST=$(NETLIST_ldpc_core) SRAM_SPEF=$(SPEF_ldpc_core_slow)
+
+.PHONY: sram-timing sram-timing-fault
+sram-timing:
+	@mkdir -p $(CHECKS)/sram_timing
+	@for corner in slow fast; do \
+	  $(SRAM_ARGS) SRAM_CORNER=$$corner SRAM_RESULTS=$(CHECKS)/sram_timing \
+	    $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
+	    > $(CHECKS)/sram_timing/$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/sram_timing/$$corner.log; exit 1; }; \
+	  cat $(CHECKS)/sram_timing/sram_timing_$$corner.txt; \
+	done
+
+sram-timing-fault:
+	@mkdir -p $(CHECKS)/sram_timing_fault
+	@! $(SRAM_ARGS) SRAM_CORNER=slow SRAM_RESULTS=$(CHECKS)/sram_timing_fault SRAM_EXTRA_UNCERTAINTY=2.0 \
+	  $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
+	  > $(CHECKS)/sram_timing_fault/slow.log 2>&1 \
+	  || { echo "2 ns of extra uncertainty passed the SRAM timing"; exit 1; }
+	@grep -q 'SRAM TIMING FAIL' $(CHECKS)/sram_timing_fault/slow.log \
+	  || { echo "the SRAM timing failed for another reason"; tail -n 20 $(CHECKS)/sram_timing_fault/slow.log; exit 1; }
+	@echo "SRAM timing: 2 ns of extra uncertainty fails"

@@ -21,19 +21,39 @@ at no drop, red at the rail's share) and report.txt. Any missing input,
 unparsed line, failed solve or drop over a share fails (exit 1).
 
 At the top, the grid analysis hangs a hardened block's whole current on one
-node at the block's centre. For the top's share of VDD_DEC this script
+node at the block's centre. For the top's share of VDD_DEC and VSS this script
 therefore solves the top's straps itself: a resistive mesh of the top's
 TopMetal2 straps of the net, the block's TopMetal1 supply pins under them and
 the vias where they cross (resistances from the technology LEF), fed at the
-net's taps that lie on those straps, with the block's current drawn evenly at
-the crossings. The grid analysis's figure for the top is reported beside it.
+net's taps that lie on those straps. The grid analysis's figure for the top is
+reported beside it.
+
+The mesh draws the block's current where the block's own grid takes it off its
+pins. ldpc_core's sign-off grid analysis, with every pin held at the supply,
+writes the current of each branch of its grid (ir/NET.current.csv), and the
+branches from a pin down into the block give the current at each point of each
+pin. These must add up to the block's power in its own sign-off run within
+0.1%, or the run fails. They are scaled to the power that the top's sign-off
+counts for u_core, times --scale, and each is shared between the two crossings
+that bound it on its pin (or put on the last crossing beyond the end straps).
+The drop is read at the crossings and, from the node voltages, at every point
+where the block draws current along its pins.
+
+The model has limits. The block's grid is represented only by the currents it
+draws at its own workload with ideal pins, and is not solved together with the
+top's mesh, so the shift of current that a drop along the pins would cause in
+the block is not seen. The currents scale linearly with power, which holds for
+a static analysis.
 
 The instance power comes from a file with a header line that names the
 columns 'instance' and one of 'total_mw' or 'total_w' (tab separated), such as
-the power report of a sign-off run (power/instances.tsv).
+the power report of a sign-off run (power/instances.tsv). The top's sign-off
+report (report.json) gives the top's total power, which counts u_core with the
+power of ldpc_core's own run.
 """
 
 import argparse
+import bisect
 import csv
 import os
 import re
@@ -54,6 +74,9 @@ RAILS = [
     ("lawsonite_ldpc", "VSS", 0.005, "mesh"),
 ]
 TOTAL_SHARE = 0.02
+
+# The branch file prints four significant digits, so its sum can be off by 0.05%
+PIN_CURRENT_TOLERANCE = 0.001
 
 
 class Fail(Exception):
@@ -194,11 +217,13 @@ def draw_map(path, points, limit_v, bin_um=10.0, magnify=1):
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
     x0, y0 = min(xs), min(ys)
-    width = int((max(xs) - x0) / bin_um) + 1
-    height = int((max(ys) - y0) / bin_um) + 1
+    # Positions are nudged up by a nanometre, because nodes on a pitch of exactly
+    # one bin can round down into the bin before and leave an empty column.
+    width = int((max(xs) - x0 + 1e-3) / bin_um) + 1
+    height = int((max(ys) - y0 + 1e-3) / bin_um) + 1
     worst = {}
     for x, y, volts in points:
-        key = (int((x - x0) / bin_um), int((y - y0) / bin_um))
+        key = (int((x - x0 + 1e-3) / bin_um), int((y - y0 + 1e-3) / bin_um))
         drop = SUPPLY_V - volts
         if drop > worst.get(key, -1.0):
             worst[key] = drop
@@ -287,20 +312,99 @@ def block_pins(lef_path, net):
     return pins
 
 
-def solve_block_feed(straps, pins, origin, cuts, res, taps, current, supply):
-    """Node voltages of the mesh; returns (worst drop, [(x, y, volts)] at the crossings, taps used, rows, pins)."""
+def block_pin_currents(path, net, pins):
+    """Current that leaves each of the block's pins in its own grid analysis:
+    ({pin index: [(y, amps)]}, branches, amps along the pins), block coordinates in um."""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Fail(f"missing branch currents {path}")
+    order = sorted(range(len(pins)), key=lambda k: pins[k][0])
+    centres = [pins[k][0] for k in order]
+
+    def on_pin(x, y):
+        position = bisect.bisect_left(centres, x)
+        for candidate in (position - 1, position):
+            if 0 <= candidate < len(order):
+                centre, y0, y1, width = pins[order[candidate]]
+                if abs(x - centre) <= width / 2 + 1e-3 and y0 - 1e-3 <= y <= y1 + 1e-3:
+                    return order[candidate]
+        return None
+
+    loads = {}
+    branches = 0
+    along = 0.0
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = [h.strip().lower() for h in next(reader, [])]
+        columns = []
+        for name in ("node0 layer", "node0 x", "node0 y", "node1 layer", "node1 x", "node1 y", "current"):
+            found = [i for i, h in enumerate(header) if h.startswith(name)]
+            if len(found) != 1:
+                raise Fail(f"{path}: unexpected header {header}")
+            columns.append(found[0])
+        for number, row in enumerate(reader, start=2):
+            if not row:
+                continue
+            try:
+                layer0, x0, y0, layer1, x1, y1, amps = (row[i] for i in columns)
+                x0, y0, x1, y1, amps = float(x0), float(y0), float(x1), float(y1), float(amps)
+            except (IndexError, ValueError):
+                raise Fail(f"{path}:{number}: unparsed line {row}")
+            ends = []
+            for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1)):
+                if layer == "TopMetal1":
+                    pin = on_pin(x, y)
+                    if pin is None:
+                        raise Fail(f"{path}:{number}: TopMetal1 node ({x}, {y}) is on no {net} pin of the block")
+                    ends.append((pin, y))
+            if len(ends) == 2:
+                along += abs(amps)
+            elif ends:
+                # Every pin node is held at the supply, so no via current can flow back up
+                # and the file's magnitudes are the currents into the block.
+                pin, y = ends[0]
+                loads.setdefault(pin, []).append((y, abs(amps)))
+                branches += 1
+    if not branches:
+        raise Fail(f"{path}: no branch from a {net} pin into the block")
+    return loads, branches, along
+
+
+def top_block_power(report_path, top_power, instance):
+    """The block instance's power in the top's sign-off: the report's total less the top's own cells (W)."""
+    if not os.path.isfile(report_path) or os.path.getsize(report_path) == 0:
+        raise Fail(f"missing sign-off report {report_path}")
+    import json
+    with open(report_path) as handle:
+        try:
+            figures = json.load(handle)["checks"]["power"]["figures"]
+            total_w = float(figures["power_mw"]["value"]) * 1e-3
+        except (ValueError, KeyError, TypeError):
+            raise Fail(f"{report_path}: no power figure")
+    block_w = total_w - sum(watts for name, watts in top_power.items() if name != instance)
+    if block_w <= 0:
+        raise Fail(f"{report_path}: the top's power leaves nothing for {instance}")
+    return block_w
+
+
+def solve_block_feed(straps, pins, origin, cuts, res, taps, loads, supply):
+    """Node voltages of the mesh, with loads {pin index: [(y, amps)]} in the block's coordinates.
+    Returns (worst drop, worst drop at a crossing, [(x, y, volts)], taps used, rows, pins)."""
     import numpy
     ox, oy = origin
-    pins = sorted((x + ox, y0 + oy, y1 + oy, w) for x, y0, y1, w in pins)
+    order = sorted(range(len(pins)), key=lambda k: pins[k][0])
+    pin_loads = [sorted((y + oy, amps) for y, amps in loads.get(k, [])) for k in order]
+    pins = [(pins[k][0] + ox, pins[k][1] + oy, pins[k][2] + oy, pins[k][3]) for k in order]
     xs = [p[0] for p in pins]
     rows = sorted(s for s in straps if s[1] <= min(xs) and s[2] >= max(xs)
                   and any(p[1] <= s[0] <= p[2] for p in pins))
     if not rows:
         raise Fail("no strap crosses the block's pins")
+    row_ys = [r[0] for r in rows]
     used_taps = [(x, y) for x, y in taps if any(abs(y - r[0]) <= r[3] / 2 and r[1] <= x <= r[2] for r in rows)
                  and min(xs) <= x <= max(xs)]
     if not used_taps:
         raise Fail("no tap lies on the straps over the block")
+
     # Nodes: one on TopMetal2 and one on TopMetal1 at each crossing, and one at each tap on its strap
     index = {}
     for i in range(len(rows)):
@@ -339,21 +443,64 @@ def solve_block_feed(straps, pins, origin, cuts, res, taps, current, supply):
             conduct(node, index[("m2", i, j + 1)], max(res["TopMetal2"] * (xs[j + 1] - x) / width, 1e-6))
         else:
             conduct(node, index[("m2", i, j)], max(res["TopMetal2"] * abs(x - xs[j]) / width, 1e-6))
-    # Taps held at the supply; every TopMetal1 crossing node draws an equal share of the block's current
-    sink = current / (len(rows) * len(pins))
+
+    # Loads onto the crossings
+    # A load between two crossings is split in inverse proportion to its distance
+    # from each, which leaves the crossing voltages exact; one beyond the end
+    # straps goes whole to the end crossing.
+    rhs = numpy.zeros(size)
+    for j, column in enumerate(pin_loads):
+        for y, amps in column:
+            if y <= row_ys[0] or y >= row_ys[-1]:
+                rhs[index[("m1", 0 if y <= row_ys[0] else len(rows) - 1, j)]] -= amps
+                continue
+            i = bisect.bisect_right(row_ys, y) - 1
+            share = (y - row_ys[i]) / (row_ys[i + 1] - row_ys[i])
+            rhs[index[("m1", i, j)]] -= amps * (1.0 - share)
+            rhs[index[("m1", i + 1, j)]] -= amps * share
+
+    # Solve with the taps held at the supply
     fixed = [node for node, _, _ in tap_nodes]
     free = [n for n in range(size) if n not in set(fixed)]
-    rhs = numpy.zeros(size)
-    for i in range(len(rows)):
-        for j in range(len(pins)):
-            rhs[index[("m1", i, j)]] -= sink
     gff = g[numpy.ix_(free, free)]
     gfx = g[numpy.ix_(free, fixed)]
     volts = numpy.linalg.solve(gff, rhs[free] - gfx @ numpy.full(len(fixed), supply))
     result = numpy.full(size, supply)
     result[free] = volts
-    points = [(xs[j], rows[i][0], result[index[("m1", i, j)]]) for i in range(len(rows)) for j in range(len(pins))]
-    return supply - min(p[2] for p in points), points, used_taps, len(rows), len(pins)
+    points = [(xs[j], row_ys[i], result[index[("m1", i, j)]]) for i in range(len(rows)) for j in range(len(pins))]
+    crossing_drop = supply - min(p[2] for p in points)
+
+    # Voltage at each load along the pins
+    # Between two crossings: the line between their voltages, less the drop of the
+    # segment's own loads with both ends held. Beyond an end strap: the end
+    # crossing's voltage less the drop along the stub.
+    for j, column in enumerate(pin_loads):
+        ohms_per_um = res["TopMetal1"] / pins[j][3]
+        groups = {}
+        for y, amps in column:
+            if y <= row_ys[0]:
+                key = ("below", 0)
+            elif y >= row_ys[-1]:
+                key = ("above", len(rows) - 1)
+            else:
+                key = ("between", bisect.bisect_right(row_ys, y) - 1)
+            groups.setdefault(key, []).append((y, amps))
+        for (kind, i), group in groups.items():
+            base = result[index[("m1", i, j)]]
+            if kind == "between":
+                far = result[index[("m1", i + 1, j)]]
+                length = row_ys[i + 1] - row_ys[i]
+                for y, _ in group:
+                    s = y - row_ys[i]
+                    bend = sum(amps * min(s, y_load - row_ys[i]) * (length - max(s, y_load - row_ys[i]))
+                               for y_load, amps in group) / length
+                    points.append((xs[j], y, base + (far - base) * s / length - ohms_per_um * bend))
+            else:
+                for y, _ in group:
+                    s = abs(y - row_ys[i])
+                    points.append((xs[j], y, base - ohms_per_um * sum(amps * min(s, abs(y_load - row_ys[i]))
+                                                                      for y_load, amps in group)))
+    return supply - min(p[2] for p in points), crossing_drop, points, used_taps, len(rows), len(pins)
 
 
 def block_origin(def_path, instance):
@@ -403,6 +550,10 @@ def main():
     parser.add_argument("--block-lib", required=True, help="ldpc_core's typical timing view, for the top")
     parser.add_argument("--tech-lef", required=True, help="the technology LEF, for the mesh's resistances")
     parser.add_argument("--top-config", required=True, help="the top's sign-off configuration, for its taps")
+    parser.add_argument("--report-top", required=True,
+                        help="the top's sign-off report, for the power it counts for the block")
+    parser.add_argument("--block-current-core", nargs="+", required=True, metavar="NET=PATH",
+                        help="ldpc_core's branch currents of its own grid analysis, one file a net of the mesh")
     parser.add_argument("--block-instance", default="u_core",
                         help="the hardened block's instance at the top, which draws ldpc_core's power")
     parser.add_argument("--scale", type=float, default=1.25)
@@ -410,6 +561,10 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
+
+    # The mesh's solve would otherwise take every core
+    for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+        os.environ[variable] = str(args.threads)
 
     os.makedirs(args.out, exist_ok=True)
     lines = [f"static IR drop at {args.scale} times the workload's (peak) power, supply {SUPPLY_V} V"]
@@ -420,23 +575,61 @@ def main():
         for path in (args.def_core, args.def_top, args.block_lef, args.block_lib, args.tech_lef, args.top_config):
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise Fail(f"missing input {path}")
+        current_files = {}
+        for item in args.block_current_core:
+            net, _, path = item.partition("=")
+            if not net or not path or net in current_files:
+                raise Fail(f"--block-current-core takes NET=PATH once a net, not {item}")
+            current_files[net] = path
         with open(args.top_config, "rb") as handle:
             sources = tomllib.load(handle).get("power", {}).get("sources", {})
         for net in ("VDD", "VDD_DEC", "VSS"):
             if not sources.get(net):
                 raise Fail(f"{args.top_config} lists no [power] sources for {net}")
+        core_power = read_power(args.power_core, 1.0)
+        top_power = read_power(args.power_top, 1.0)
         power = {
-            "ldpc_core": match_names(read_power(args.power_core, args.scale), args.def_core),
-            "lawsonite_ldpc": match_names(read_power(args.power_top, args.scale), args.def_top),
+            "ldpc_core": match_names({name: watts * args.scale for name, watts in core_power.items()}, args.def_core),
+            "lawsonite_ldpc": match_names({name: watts * args.scale for name, watts in top_power.items()},
+                                          args.def_top),
         }
-        # The top's report gives the hardened block no power of its own; it draws
-        # the sum of its instances', at the same scale, from the top's VDD_DEC straps.
+
+        # Block power at the top
+        # The top's instance report lists the hardened block at no power, while the
+        # top's sign-off counts it with the power of ldpc_core's own run. The block's
+        # share is therefore the report's total less the top's cells.
         if args.block_instance not in power["lawsonite_ldpc"]:
             raise Fail(f"the top's power file has no instance {args.block_instance}")
-        block_w = sum(power["ldpc_core"].values())
+        core_w = sum(core_power.values())
+        block_w = top_block_power(args.report_top, top_power, args.block_instance) * args.scale
         power["lawsonite_ldpc"][args.block_instance] = block_w
-        lines.append(f"ldpc_core {block_w * 1e3:.1f} mW, top without it "
-                     f"{(sum(power['lawsonite_ldpc'].values()) - block_w) * 1e3:.2f} mW, both scaled")
+        lines.append(f"ldpc_core {core_w * args.scale * 1e3:.1f} mW in its own run, {block_w * 1e3:.1f} mW at the "
+                     f"top ({args.block_instance}), top without it "
+                     f"{(sum(power['lawsonite_ldpc'].values()) - block_w) * 1e3:.2f} mW, all scaled")
+
+        # Block pin currents
+        core_current = core_w / SUPPLY_V
+        pin_loads = {}
+        for level, net, _, method in RAILS:
+            if method != "mesh":
+                continue
+            if net not in current_files:
+                raise Fail(f"no --block-current-core file for {net}")
+            pins = block_pins(args.block_lef, net)
+            loads, branches, along = block_pin_currents(current_files[net], net, pins)
+            total = sum(amps for column in loads.values() for _, amps in column)
+            error = abs(total - core_current) / core_current
+            lines.append(f"{net} pin currents of ldpc_core: {branches} branches on {len(loads)} of {len(pins)} pins, "
+                         f"{total * 1e3:.3f} mA against {core_current * 1e3:.3f} mA of its power, "
+                         f"off by {100 * error:.4f}% (at most {100 * PIN_CURRENT_TOLERANCE:.1f}%)")
+            if error > PIN_CURRENT_TOLERANCE:
+                raise Fail(f"{current_files[net]}: the {net} pin currents do not add up to ldpc_core's power")
+            if along > PIN_CURRENT_TOLERANCE * total:
+                raise Fail(f"{current_files[net]}: {along * 1e3:.3f} mA runs along the {net} pins, "
+                           f"which were not all held at the supply")
+            factor = block_w / SUPPLY_V / total
+            pin_loads[net] = {pin: [(y, amps * factor) for y, amps in column] for pin, column in loads.items()}
+
         resistances = lef_resistances(args.tech_lef)
         origin = block_origin(args.def_top, args.block_instance)
         for level, net, share, method in RAILS:
@@ -450,10 +643,11 @@ def main():
                 straps, cuts = top_straps(args.def_top, net)
                 pins = block_pins(args.block_lef, net)
                 taps = [(x, y) for _, x, y in sources[net]]
-                drop, points, used, rows, columns = solve_block_feed(
-                    straps, pins, origin, cuts, resistances, taps, block_w / SUPPLY_V, SUPPLY_V)
+                drop, crossing_drop, points, used, rows, columns = solve_block_feed(
+                    straps, pins, origin, cuts, resistances, taps, pin_loads[net], SUPPLY_V)
                 how = (f"block-feed mesh, {rows} straps x {columns} pins, {cuts} cuts a via, "
-                       f"fed at {len(used)} of {len(taps)} taps")
+                       f"fed at {len(used)} of {len(taps)} taps, ldpc_core's pin currents, "
+                       f"{crossing_drop * 1e3:.2f} mV at the worst crossing")
                 if net == "VDD_DEC":
                     lumped, _ = run_grid(args, level, net, power[level], sources[net], tag + ".lumped")
                     lines.append(f"{tag + ' (one node)':28s} worst drop {lumped * 1e3:7.2f} mV = "
