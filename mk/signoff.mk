@@ -54,6 +54,7 @@ signoff-checks:
 	  $(call skip_step,ir_maps,the top's sign-off did not run in this sequence); \
 	fi
 	@$(call run_step,check_layout,$(SIGNOFF_MAKE) check-layout)
+	@$(call run_step,sram_timing,$(SIGNOFF_MAKE) sram-timing)
 
 # SUMMARY
 signoff-summary:

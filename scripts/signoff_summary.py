@@ -335,6 +335,19 @@ def check_layout(log):
     return passed, figure + (f", first: {' '.join(failures[0].split())}" if failures else "")
 
 
+def sram_timing(log):
+    corners = re.findall(r"^corner\s+(\S+)$", log, re.M)
+    verdicts = re.findall(r"^SRAM TIMING (PASS|FAIL)$", log, re.M)
+    hold = re.findall(r"^hold into the SRAMs\s+([-+]\d+\.\d+) ns$", log, re.M)
+    setup = re.findall(r"^setup from the SRAMs\s+([-+]\d+\.\d+) ns$", log, re.M)
+    lead = re.search(r"^clock lead\s+(\d+\.\d+) to (\d+\.\d+) ns", log, re.M)
+    if sorted(corners) != ["fast", "slow"] or len(verdicts) != 2 or len(hold) != 2 or len(setup) != 2 or not lead:
+        return None, "no report of both corners in the log"
+    return all(v == "PASS" for v in verdicts), (
+        f"hold into the SRAMs {min(hold, key=float)} ns, read setup {min(setup, key=float)} ns, "
+        f"clock lead {lead.group(1)} to {lead.group(2)} ns at slow")
+
+
 OWN_CHECKS = (
     ("scan_shift", "scan-shift", scan_shift),
     ("decoder_off", "decoder-off", decoder_off),
@@ -342,6 +355,7 @@ OWN_CHECKS = (
     ("flat_timing", "flat-timing", flat_timing),
     ("ir_maps", "ir-maps", ir_maps),
     ("check_layout", "check-layout", check_layout),
+    ("sram_timing", "sram-timing", sram_timing),
 )
 
 
