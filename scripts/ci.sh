@@ -69,7 +69,7 @@ step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design
 step flow make all THREADS="$JOBS"
 step check_floorplan make check-floorplan
 step check_layout make check-layout
-open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/route/summary.rpt build/lawsonite_ldpc/route/summary.rpt
+open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/eco/summary.rpt
 step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
 

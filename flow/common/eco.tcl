@@ -53,6 +53,7 @@ puts $record [format "margins        setup %.3f ns, hold %.3f ns, slew and capac
 # flow's. Only the new and resized cells may move: every other cell is
 # locked while the placement is legalized.
 remove_fillers
+set overflow 0
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 if {$setup_before < $setup_margin} {
@@ -117,6 +118,13 @@ if {![llength $moved]} {
         }
     }
     global_route -end_incremental -congestion_report_file $results/congestion.rpt
+    if {[file exists $results/congestion.rpt]} {
+        set file [open $results/congestion.rpt]
+        foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+            incr overflow $tracks
+        }
+        close $file
+    }
 
     set added 0
     set resized 0
@@ -160,11 +168,13 @@ source flow/common/summary.tcl
 puts $record [format "after          setup %.3f ns slow, hold %.3f ns fast" $setup_worst $hold_worst]
 puts $record [format "limits after   %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
                   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+puts $record "overflow       $overflow"
 puts $record "router DRC     $router_violations"
 puts $record "antennas       $antenna_violations"
 close $record
-if {$router_violations > 0 || $antenna_violations > 0} {
-    error "the ECO left $router_violations router violations and $antenna_violations antenna violations"
+if {$overflow > 0 || $router_violations > 0 || $antenna_violations > 0} {
+    error "the ECO left an overflow of $overflow tracks, $router_violations router violations and\
+        $antenna_violations antenna violations"
 }
 
 # CHECKPOINT
