@@ -7,7 +7,8 @@ SIGNOFF_RUNS    ?= $(BUILD)/signoff
 SIGNOFF_STEPS   ?= $(BUILD)/signoff/steps
 SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
 SIGNOFF_SCRATCH ?= $(CHECKS_SCRATCH)/signoff_summary
-SIGNOFF_RECORD  := $(if $(filter 1,$(RECORD)),--record)
+# RECORD=1 records the figures in runs/signoff.csv, RELEASE=1 runs the release bars
+SIGNOFF_OPTIONS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 # The own checks are called through this variable rather than $(MAKE), so
 # that make -n lists them instead of running them. CHECK_STAGE is pinned so
@@ -31,10 +32,10 @@ signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@echo "sign-off of ldpc_core"
-	@$(call run_step,ldpc_core,signoff run signoff/ldpc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	@$(call run_step,ldpc_core,signoff run signoff/ldpc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS))
 	@echo "sign-off of lawsonite_ldpc"
 	@if grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/ldpc_core.log; then \
-	  $(call run_step,lawsonite_ldpc,signoff run signoff/lawsonite_ldpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); \
+	  $(call run_step,lawsonite_ldpc,signoff run signoff/lawsonite_ldpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
 	else \
 	  $(call skip_step,lawsonite_ldpc,the sign-off of ldpc_core gave no verdict); \
 	fi
