@@ -13,8 +13,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # along the south edge and 40 um columns on the west and east. The columns
 # are a whole number of sites, so the block's pins stay on tracks, and the
 # strip is the least over 60 um that makes the die a whole number of rows.
-# The rows start one row above the south edge, so that no rail or supply via
-# lies under the pins there.
+# The rows start one row above the south edge and keep two sites from the
+# west and east edges, so that no rail, supply via or well of a cell lies
+# under the pins or outside the die. The core reaches the north edge, where
+# the block stands, and the top row is taken out below.
 set db [ord::get_db]
 set core_master [$db findMaster ldpc_core]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -29,7 +31,7 @@ set die_height [expr {$strip_height + $block_height}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $row_height $die_width $die_height]
+    -core_area [list 0.96 $row_height [expr {$die_width - 0.96}] $die_height]
 source flow/common/tracks.tcl
 set_routing_layers -signal Metal1-Metal5
 
@@ -40,6 +42,12 @@ set core_inst [get_full_name [lindex [get_cells -filter "ref_name == ldpc_core"]
 place_macro -macro_name $core_inst -orientation R0 -exact -location [list $column_width $strip_height]
 [$block findInst $core_inst] setPlacementStatus FIRM
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > round(($die_height - $row_height) * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # KEEP-OUT
 # 350 x 350 um at the northeast corner of the die. The block carries the
