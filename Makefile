@@ -93,7 +93,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan pdn place cts route eco finish views abstract images readme-image check-floorplan check-layout ci clean FORCE
-all: views images
+all: finish abstract $(BUILD)/lawsonite_ldpc/abstract/done images
 
 # LEVEL STAGES
 # $(1) level
@@ -241,39 +241,7 @@ $(BUILD)/ldpc_core/abstract/done: $(BUILD)/ldpc_core/abstract.sum
 abstract: $(BUILD)/ldpc_core/abstract/done
 
 # TOP VIEWS
-# The top's layout, netlist and parasitics, its own abstract and timing views
-# and the constraints of both levels, gathered for the chip
-VIEWS := $(BUILD)/views
-
-$(BUILD)/lawsonite_ldpc/abstract.sum: $(BUILD)/lawsonite_ldpc/finish/done FORCE
-	$(call content_stamp,$@,$(ROUTED_DB_lawsonite_ldpc) $(sort $(SDC_FILES_lawsonite_ldpc)) $(VIEW_SCRIPTS) $(TOOL_FILES))
-
-$(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
-	@rm -rf $(@D); mkdir -p $(@D)
-	@echo "views of lawsonite_ldpc"
-	$(call stage_record,$(@D))
-	@for corner in slow typ fast; do \
-	  FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) FLOW_CORNER=$$corner \
-	  FLOW_INPUT=$(ROUTED_DB_lawsonite_ldpc) \
-	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
-	done
-	@touch $@
-
-$(VIEWS)/done: $(BUILD)/ldpc_core/abstract/done $(BUILD)/lawsonite_ldpc/abstract/done
-	@rm -rf $(@D); mkdir -p $(@D)
-	@cp $(BUILD)/ldpc_core/abstract/*.lef $(BUILD)/ldpc_core/abstract/*.lib $(@D)/
-	@cp $(BUILD)/lawsonite_ldpc/abstract/*.lef $(BUILD)/lawsonite_ldpc/abstract/*.lib $(@D)/
-	@cp $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.gds $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.v \
-	  $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.spef $(@D)/
-	@cp $(BUILD)/ldpc_core/final/ldpc_core.gds $(BUILD)/ldpc_core/final/ldpc_core.v \
-	  $(BUILD)/ldpc_core/final/ldpc_core.spef $(@D)/
-	@cp constraints/*.sdc $(@D)/
-	@ls $(@D)
-	@touch $@
-
-views-ldpc_core: $(BUILD)/ldpc_core/abstract/done
-views-lawsonite_ldpc: $(VIEWS)/done
-.PHONY: views-ldpc_core views-lawsonite_ldpc
+include mk/views.mk
 
 # TARGETS
 synth:     $(addprefix synth-,$(LEVEL))

@@ -30,12 +30,12 @@ add_power_state SS_DEC -state ON {-supply_expr {power == `{FULL_ON, 1.2} && grou
 add_power_state SS_DEC -state OFF {-supply_expr {power == `{OFF} && ground == `{FULL_ON, 0.0}}}
 
 # ISOLATION
-# The clamps are AND gates in the top's RTL (u_clamp_*), on VDD, asserted by the power sequencer. Every output of
-# u_core reads low while isolate is high.
+# The clamps are AND gates in the top's RTL (u_clamp_in_ready, u_clamp_out, u_clamp_sts, u_clamp_bist and
+# u_clamp_scan), on VDD, asserted by the power sequencer. Synthesis maps them into the top's logic, so no
+# instance is named here. Every output of u_core reads low while isolate is high.
 set_isolation iso_dec_outputs -domain PD_DEC -applies_to outputs -clamp_value 0 \
     -isolation_supply SS_TOP -isolation_signal u_power_seq/isolate -isolation_sense high -location parent
-use_interface_cell iso_dec_outputs_cells -strategy iso_dec_outputs -domain PD_DEC \
-    -lib_cells {sg13g2_and2_1} -inst {u_clamp_in_ready u_clamp_out u_clamp_sts u_clamp_bist u_clamp_scan}
+use_interface_cell iso_dec_outputs_cells -strategy iso_dec_outputs -domain PD_DEC -lib_cells {sg13g2_and2_1}
 
 # RETENTION AND LEVEL SHIFTING
 # Nothing is retained: the sequencer resets the domain on every power-up. Both supplies are 1.2 V, so no level
