@@ -598,9 +598,55 @@ module tb_core;
         check(frame_done_count == 2, "frames lost around refused BIST");
     endtask
 
-    // A cell flipped between the march writes and reads must fail the test.
+    // FAULTS IN EACH MACRO
+    // Macro m of the 17: 0 and 1 the input buffer halves (48 bits), 2 to 10 the edge banks, row by row, three
+    // 32-bit macros each, 11 to 16 the partial-product memories, row by row, high then low (64 bits each).
+    localparam MACROS = 17;
+
+    function automatic string macro_name(input integer m);
+        if (m < 2) return $sformatf("u_input_buffer.u_half_%0d", m);
+        if (m < 11) return $sformatf("g_row[%0d].u_bank.g_macro[%0d]", (m - 2) / 3, (m - 2) % 3);
+        return $sformatf("g_row[%0d].u_cnu.u_memory.u_%0s", (m - 11) / 2, (m % 2) ? "high" : "low");
+    endfunction
+
+    function automatic integer macro_width(input integer m);
+        if (m < 2) return 48;
+        if (m < 11) return 32;
+        return 64;
+    endfunction
+
+    // Sets bit b of word a of macro m to v, behind the march's back.
+    task automatic flip_cell(input integer m, input integer a, input integer b, input bit v);
+        case (m)
+            0:  dut.u_input_buffer.u_half_0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            1:  dut.u_input_buffer.u_half_1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            2:  dut.g_row[0].u_bank.g_macro[0].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            3:  dut.g_row[0].u_bank.g_macro[1].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            4:  dut.g_row[0].u_bank.g_macro[2].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            5:  dut.g_row[1].u_bank.g_macro[0].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            6:  dut.g_row[1].u_bank.g_macro[1].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            7:  dut.g_row[1].u_bank.g_macro[2].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            8:  dut.g_row[2].u_bank.g_macro[0].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            9:  dut.g_row[2].u_bank.g_macro[1].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            10: dut.g_row[2].u_bank.g_macro[2].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[a][b] = v;
+            11: dut.g_row[0].u_cnu.u_memory.u_high.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            12: dut.g_row[0].u_cnu.u_memory.u_low.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            13: dut.g_row[1].u_cnu.u_memory.u_high.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            14: dut.g_row[1].u_cnu.u_memory.u_low.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            15: dut.g_row[2].u_cnu.u_memory.u_high.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            16: dut.g_row[2].u_cnu.u_memory.u_low.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][b] = v;
+            default: ;
+        endcase
+    endtask
+
+    // A cell flipped between the march writes and reads must fail the test. First a 1 in the zero background of
+    // the input buffer, then one flipped cell in each macro in turn, so that every wrapper's compare and sticky
+    // flag and every OR on the way to bist_fail is seen to work. The flip alternates: a 1 where element 1 reads 0
+    // (even macros), a 0 where element 2 reads 1 (odd macros). The next march writes over a flipped cell, so a
+    // last request passes again.
     task scenario_bist_fault();
         integer cycles;
+        integer failed;
         fork
             run_bist(cycles);
             begin
@@ -609,6 +655,23 @@ module tb_core;
             end
         join
         check(bist_done && bist_fail, "injected fault not detected");
+        failed = 0;
+        for (int m = 0; m < MACROS; m++) begin
+            fork
+                run_bist(cycles);
+                begin
+                    while (dut.u_mbist.element_q != ((m % 2) ? 3'd2 : 3'd1)) step();
+                    flip_cell(m, 16 + 13 * m, (5 * m) % macro_width(m), (m % 2) ? 1'b0 : 1'b1);
+                end
+            join
+            check(bist_done && bist_fail && !bist_refused,
+                  $sformatf("fault in %0s (bit %0d of word %0d set to %0d) not detected", macro_name(m),
+                            (5 * m) % macro_width(m), 16 + 13 * m, (m % 2) ? 0 : 1));
+            failed += bist_done && bist_fail;
+        end
+        $display("INFO a flipped cell failed the BIST in %0d of %0d macros", failed, MACROS);
+        run_bist(cycles);
+        check(bist_done && !bist_fail && !bist_refused, "BIST after the faults did not pass");
     endtask
 
     // One frame that never converges, at limits 1 and 10.
