@@ -129,11 +129,15 @@ Results are recorded in runs/.
        missed by 0.25 to 0.65 ns.
      - medium
      - SRAM clock pins are clocked about 0.6 ns ahead of their registers.
-       Remaining misses are repaired and counted in the cell figure. The lead
-       reached 0.33 to 0.52 ns (r06, open on signoff/pending); with repair,
-       hold passes at both corners (+0.113 ns at fast, r07).
+       Remaining misses are repaired and counted in the cell figure. On the
+       r08 layout the lead is 0.40 to 0.50 ns at slow (0.17 to 0.27 ns at
+       fast). Setup and hold at the macro pins pass at both corners: hold
+       into the SRAMs +0.176 ns at slow and +0.095 ns at fast, the read path
+       from the SRAMs +0.571 ns at slow (``make sram-timing``, r08). The
+       lead does not avoid the repair: 707 of the 4,848 SRAM inputs are
+       driven by hold delay cells, so the item stays open on signoff/pending.
      - sign-off hold at slow and fast on the macro pins,
-       ``signoff run signoff/ldpc_core.toml``
+       ``signoff run signoff/ldpc_core.toml``; ``make sram-timing``
    * - DR-14
      - Two lanes share each row block, so a syndrome accumulator can take two
        updates in one cycle.
