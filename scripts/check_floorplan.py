@@ -154,7 +154,7 @@ class Layout:
             if len(words) < 2 or words[0] != "-":
                 continue
             name = words[1]
-            if "+ SPECIAL" in statement:
+            if "+ SPECIAL" in statement or re.search(r"\+ USE (POWER|GROUND)\b", statement):
                 continue
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
