@@ -559,68 +559,97 @@ clk, the top one on clk and one on aclk.
 Floorplan
 =========
 
-The floorplan below is the one implemented in run r05. At RTL freeze (r07)
-the measured placed area of both levels, 3,442,439 um2, set the outline goal:
-63% utilization and the keep-out give a die of 5,586,689 um2, 2990 x 1869 um
-at 1.6:1. The die as built is 1.68:1 and 1.8% larger (see below). Coordinates are in um from the southwest corner of the level they
+The outline was set at RTL freeze (r07) from the measured placed area of both
+levels, 3,442,439 um2: 63% utilization with the keep-out gives a die of at
+most 5,590,000 um2 at 1.6:1 (1.59 to 1.61). The floorplan below meets it from
+run r08. Coordinates are in um from the southwest corner of the level they
 describe.
 
 Top level
 ---------
 
-* The die is 3092.16 x 1840.86 um. ldpc_core (3011.52 x 1779.12 um) sits at
-  (40.32, 61.74), so the always-on logic has a 61.74 um strip along the south
-  edge and 40.32 um columns along the west and east edges. The register file,
-  power sequencer and clock gate are placed in the south strip next to their
-  pins, the in_ready clamp in the west column and the out_* clamps in the east
-  column.
+* The die is 2989.44 x 1867.32 um (1.601:1, 5,582,257 um2). ldpc_core
+  (2908.80 x 1806.42 um) sits at (40.32, 60.90), so the always-on logic has a
+  60.90 um strip along the south edge (the least over 60 um that keeps the die
+  a whole number of rows) and 40.32 um columns along the west and east edges.
+  The register file, power sequencer and clock gate are placed in the south
+  strip next to their pins, the in_ready clamp in the west column and the
+  out_* clamps in the east column.
 * VDD runs up both columns on TopMetal1 from the south strip to feed the edge
   clamps.
-* The northeast keep-out, 350 x 350 um from the die corner, holds no cell and no
-  Metal1 to Metal5 in either level. ldpc_core carries it as a placement
-  blockage and a Metal1 to Metal5 obstruction (x from 2701.8, y from 1429.1 in
+* The northeast keep-out, 350 x 350 um from the die corner, holds no cell and
+  no Metal1 to Metal5 in either level. ldpc_core carries it as a placement
+  blockage and a Metal1 to Metal5 obstruction (x from 2599.1, y from 1456.4 in
   ldpc_core).
 * Signals use Metal1 to Metal5 and the grids Metal5 to TopMetal2. Pin sides and
   layers are listed in doc/integration.rst.
-* The die is 1.68:1, not 1.6:1, because ldpc_core was made 148.8 um wider to
-  give the output buffer a column of its own (r04). At 1.6:1 the same area
-  needs a lower die with less room for the bands. The goal of 2990 x 1869 um
-  is not met yet.
 
 ldpc_core
 ---------
 
-ldpc_core is three tiers of equal height, one for each CNU, tier 0 in the south.
-A tier has its partial-product strip at the bottom (two 784 um macros, pins up,
+ldpc_core is three tiers, one for each CNU, tier 0 in the south. A tier has
+its partial-product strip at the bottom (two 784 um macros, pins up,
 orientation FS), its bank strip at the top (three 703 um macros, pins down,
 orientation N) and the unit's logic in a band between them. The 128-bit
 product paths and the unit's bank paths stay inside the tier. A bank strip
 backs onto the partial-product strip of the tier above, so no strip faces
 another strip's pins.
 
-With ldpc_core 1779.12 um high, a tier is 590.5 um and the band between the
-strips is about 245 um:
+The width is set by the row that holds the most: the input macro pair in the
+southwest (596.48 um from x = 4.8), a column of about 20 um that carries tier
+0's nets from the west region past the pair, and a bank strip (2,148.5 um with
+its two 20 um gaps) from x = 640 to 2788.5. The 120 um left east of the bank
+strips is open band, not a column of its own, so every tier's band runs to the
+east edge (tier 2's stops at the keep-out).
+
+The output buffer decides the rest. It holds 720 decision and 720 serializer
+flops, and out_ready enables every serializer flop within the 2.266 ns that
+the port budget leaves inside ldpc_core, so it must stand beside the out_*
+pins on the east edge. Its inputs from the variable nodes are narrow (a write
+enable, an 8-bit index, a 4-bit value and the copy handshake, 22 nets at the
+floorplan), so it can be far from the west region. We tried two places for it
+on the same outline:
+
+=================================  ===================  ===================
+figure                             west region (A)      east end of tier 1
+                                                        (B, built)
+=================================  ===================  ===================
+placed setup, slow                 -0.296 ns            met
+worst path at placement            out_ready to the     none
+                                   serializer, 1.06 ns
+                                   of it in 2.2 mm of
+                                   wire
+routed setup / hold (flow)         +0.084 / +0.084 ns   +0.295 / +0.074 ns
+cells after routing                114,372              112,810
+insertion delay, slow (view)       1.361 ns             1.437 ns
+routed wire length                 6,414,276 um         6,348,179 um
+=================================  ===================  ===================
+
+We build B. Tier 1 is 40 um taller than the other two (639.62 um against
+579.62 um) so that its band holds both the check-node unit and a 470 x 455 um
+region at its east end for the output buffer, below tier 1's bank strip and
+next to the out_* pins. At global placement the regions fill to 57.5% (tier
+0), 68.0% (tier 1), 63.5% (tier 2), 62.7% (output buffer) and 53.2% (west).
 
 ====  ==================  ==================  ===============
 tier  product strip y     bank strip y        strips x
 ====  ==================  ==================  ===============
-0     3.8 to 122.6        451.1 to 588.1      699.8 to 2848
-1     598.1 to 716.9      1040.8 to 1177.7    699.8 to 2848
-2     1187.8 to 1306.5    1635.5 to 1772.5    542.9 to 2691
+0     3.8 to 122.6        440.2 to 577.1      639.8 to 2788.5
+1     587.2 to 705.9      1078.6 to 1215.5    639.8 to 2788.5
+2     1225.6 to 1344.3    1661.9 to 1798.9    440.2 to 2588.9
 ====  ==================  ==================  ===============
 
 * The macros of a strip stand 20 um apart. The product strips run from
-  x = 699.8 to 2288.8. Tier 2's bank strip starts at x = 542.9 so that it
-  ends clear of the keep-out.
+  x = 639.8 to 2228.8. Tier 2's bank strip starts at x = 440.2 so that it
+  ends 10 um clear of the keep-out.
 * Every cell belongs to a region while global placement runs: tier u holds
   check-node unit u and its bank logic over the tier's whole height, the west
-  region holds the variable nodes, input buffer, sequencer and BIST, and a
-  column east of the bank strips holds the output buffer beside the out_*
-  pins. Nets with loads in several regions get a buffer at each region's west
-  end, so no tree joins loads across a strip.
+  region (x below 640) holds the variable nodes, input buffer, sequencer and
+  BIST, and the output region holds the output buffer. Nets with loads in
+  several regions get a buffer at each region's west end, so no tree joins
+  loads across a strip. About 220 nets join the west region to each tier.
 * The two input macros stand in the southwest corner (x = 4.8, y = 3.8 and
-  242.3), pins facing each other across a 120 um gap, so the west region is
-  open over its full height.
+  242.3), pins facing each other across a 120 um gap.
 * Metal1 to Metal4 are blocked over all macros and Metal5 runs east-west, so no
   signal crosses a strip north-south. Signals between tiers pass the strip ends.
   Metal5 over the strips carries the macro grid straps.

@@ -35,8 +35,8 @@ set keepout [list [expr {$die_width - $keepout_width}] [expr {$die_height - $kee
                  $die_width $die_height]
 
 # MACROS
-# Three tiers of equal height, one for each check-node unit, from tier 0 in
-# the south. A tier has its partial-product strip at the bottom with pins up
+# Three tiers, one for each check-node unit, from tier 0 in the south. Tier 1
+# is the tallest (see below). A tier has its partial-product strip at the bottom with pins up
 # (MX) and its bank strip at the top with pins down (R0), with the unit's
 # logic between. A bank strip and the partial-product strip of the tier above
 # stand back to back. The macros of a strip stand 20 um apart: the gaps are
