@@ -4,34 +4,35 @@ lawsonite_ldpc,bench_cycles,43750
 lawsonite_ldpc,bench_iteration_cycles,700
 lawsonite_ldpc,bench_workload_end_ns,350052
 lawsonite_ldpc,bench_workload_start_ns,58414
-lawsonite_ldpc,cell_area_um2,29489.4
-lawsonite_ldpc,core_area_um2,5.68055e+06
-lawsonite_ldpc,die_area_um2,5.69223e+06
+lawsonite_ldpc,cell_area_um2,29790.6
+lawsonite_ldpc,core_area_um2,5.55607e+06
+lawsonite_ldpc,die_area_um2,5.58224e+06
+lawsonite_ldpc,die_aspect_ratio,1.60093
 lawsonite_ldpc,excepted_endpoints,54
 lawsonite_ldpc,exceptions,12
-lawsonite_ldpc,hold_slack_ns,0.072295
+lawsonite_ldpc,hold_slack_ns,0.079562
 lawsonite_ldpc,iteration_cycles_over_budget,-80
 lawsonite_ldpc,max_delays_ns,3
 lawsonite_ldpc,period_ns,6.666
-lawsonite_ldpc,power_mw,268.694
-lawsonite_ldpc,setup_slack_ns,0.576453
+lawsonite_ldpc,power_mw,270.443
+lawsonite_ldpc,setup_slack_ns,0.655082
 lawsonite_ldpc,synth_cells,1241
 lawsonite_ldpc,timed_endpoints,2073
-lawsonite_ldpc,wire_length_um,93715.3
+lawsonite_ldpc,wire_length_um,97534.1
 ldpc_core,bench_check_units,3
 ldpc_core,bench_cycles,43750
 ldpc_core,bench_iteration_cycles,700
 ldpc_core,bench_workload_end_ns,350052
 ldpc_core,bench_workload_start_ns,58414
-ldpc_core,cell_area_um2,1.84577e+06
-ldpc_core,core_area_um2,5.31052e+06
-ldpc_core,die_area_um2,5.35786e+06
+ldpc_core,cell_area_um2,1.85071e+06
+ldpc_core,core_area_um2,5.20551e+06
+ldpc_core,die_area_um2,5.25451e+06
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.112778
+ldpc_core,hold_slack_ns,0.09982
 ldpc_core,period_ns,6.666
-ldpc_core,power_mw,267.197
-ldpc_core,setup_slack_ns,0.487828
+ldpc_core,power_mw,268.936
+ldpc_core,setup_slack_ns,0.14593
 ldpc_core,synth_cells,98476
 ldpc_core,timed_endpoints,63990
-ldpc_core,wire_length_um,6.36382e+06
+ldpc_core,wire_length_um,6.34823e+06
