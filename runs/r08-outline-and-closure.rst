@@ -41,6 +41,12 @@ between the input macros and tier 0. At global placement the regions fill to
 53.2% (west). doc/specification.rst gives the derivation and the macro
 positions. A third arrangement was not needed, since B meets the outline.
 
+.. image:: ldpc_core.png
+   :alt: routed ldpc_core of r08: three tiers, tier 1 the tallest, with the output buffer at its east end
+
+.. image:: lawsonite_ldpc.png
+   :alt: routed lawsonite_ldpc of r08: ldpc_core with the south strip, the two columns and the northeast keep-out
+
 The first whole sign-off of this layout failed one electrical item: the slew
 at A_DIN[46] of g_row[0]'s upper partial-product macro was 0.708 ns against
 0.595 ns. The flow read it at 0.628 ns. The routing stage had lost its repair
