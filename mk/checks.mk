@@ -118,7 +118,7 @@ bist-netlist:
 
 # FLAT TIMING
 # Both netlists linked flat with each level's parasitics, one session for each
-# mode and corner: setup at slow, hold at fast. Before routing, the parasitics
+# mode and corner, all side by side: setup at slow, hold at fast. Before routing, the parasitics
 # are estimated from each level's placed DEF and the clocks are ideal.
 STA        ?= sta
 OPENROAD   ?= openroad
@@ -169,7 +169,7 @@ ifdef FLAT_ESTIMATED
 	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	  > $(CHECKS)/flat_timing/parasitics_lawsonite_ldpc.log 2>&1 || { tail -n 20 $(CHECKS)/flat_timing/parasitics_lawsonite_ldpc.log; exit 1; }
 endif
-	@status=0; \
+	@status=0; sessions=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
 	    case $$corner in slow) core_spef=$(SPEF_ldpc_core_slow); top_spef=$(SPEF_lawsonite_ldpc_slow);; \
@@ -178,7 +178,14 @@ endif
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RESULTS=$(CHECKS)/flat_timing FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	    FLAT_CORE_NETLIST=$(NETLIST_ldpc_core) FLAT_TOP_NETLIST=$(NETLIST_lawsonite_ldpc) \
 	    FLAT_CORE_SPEF=$$core_spef FLAT_TOP_SPEF=$$top_spef \
-	      $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	      $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	    grep -h '^flat \|^Error' $$log || { tail -n 5 $$log; status=1; }; \
 	  done; \
 	done; \
