@@ -2,39 +2,133 @@
 Lawsonite-LDPC integration notes
 ==================================
 
-Lawsonite-LDPC is handed over as one hard block, lawsonite_ldpc, with the
-decoder (ldpc_core) inside it on a switched supply. These notes list what the
-chip must provide and keep to. The ports and their behaviour are in
-doc/interface.rst.
+Lawsonite-LDPC is handed over as one hard block, lawsonite_ldpc, of
+2989.44 x 1867.32 um (run r08). The decoder, ldpc_core, is a hardened
+partition of 2908.80 x 1806.42 um placed at (40.32, 60.90). It holds every
+decoder unit and all 17 SRAMs on the switched supply VDD_DEC. The always-on
+logic on VDD (register file, power sequencer, clock gate, synchronizers,
+clamps and port buffers) stands in a 60.90 um strip along the south edge and
+in 40.32 um columns along the west and east edges. The chip switches VDD_DEC,
+runs the power controller and places its process and temperature monitor in
+the block's northeast corner.
+
+These notes give what the chip must provide and keep to. The ports,
+registers and behaviour are specified in doc/interface.rst and the design in
+doc/specification.rst. Coordinates are in um from the southwest corner of
+lawsonite_ldpc, and every figure names the run that made it.
 
 
 Supplies and taps
 =================
 
-==========  ==================================================  ==================
-supply      use                                                 taps (TopMetal2)
-==========  ==================================================  ==================
-VDD         always-on logic, clamps and port buffers            4
-VDD_DEC     decoder and all 17 SRAMs, switched by the chip      6
-VSS         common ground                                       10
-==========  ==================================================  ==================
+Both supplies are 1.2 V and share one ground. Each supply enters only at its
+taps, which are pins on TopMetal2 under the chip's bumps. The top's abstract
+obstructs TopMetal2 everywhere else, so the chip cannot join the grid
+anywhere but at the taps. The power switch between the chip supply and
+VDD_DEC is the chip's.
 
-* VDD_DEC taps stand at 1/6, 1/2 and 5/6 of the die width and at 1/4 and 3/4 of
-  its height.
-* VDD taps stand on the south strip at 1/8, 3/8, 5/8 and 7/8 of the width.
-* A VSS tap stands beside each of the ten.
+.. list-table:: Taps (r08), centres of the pin shapes
+   :header-rows: 1
+   :widths: 10 36 6 30 18
 
-The power switch between the chip supply and VDD_DEC is the chip's. The block
-holds its static IR drop within 0.4% on VDD and 1.6% on VDD_DEC at peak power,
-measured from the taps. The chip's own drop up to the taps is outside these
-figures.
+   * - supply
+     - use
+     - taps
+     - x
+     - y
+   * - VDD
+     - always-on logic, clamps and port buffers
+     - 4
+     - 373.68, 1121.04, 1868.40, 2615.76 (1/8, 3/8, 5/8, 7/8 of the width)
+     - 17.78
+   * - VDD_DEC
+     - ldpc_core and its 17 SRAMs, switched by the chip
+     - 6
+     - 498.24, 1494.72, 2491.20 (1/6, 1/2, 5/6 of the width)
+     - 465.61, 1399.21
+   * - VSS
+     - common ground
+     - 10
+     - beside each of the ten taps above
+     - 37.78, 488.95, 1422.55
+
+* The VDD taps and their VSS taps are 20 x 12 um on the south pair of
+  TopMetal2 straps, each VSS tap 20 um north of its VDD tap.
+* The VDD_DEC taps are 20 x 10 um on the straps nearest 1/4 and 3/4 of the
+  die height, and each VSS tap stands on the next strap north, 23.34 um away.
+* Over ldpc_core, 38 VDD_DEC and 39 VSS straps on TopMetal2 (10 um wide,
+  46.68 um pitch for each net) run east-west and join the block's own supply
+  pins, 60 VDD_DEC and 59 VSS straps on TopMetal1.
+* VDD runs up both columns on TopMetal1 from the south strip to feed the edge
+  clamps.
+
+IR drop
+-------
+
+The limit is 2% a rail at 1.25 times peak power, measured from the taps,
+which is 1.6% at peak because static drop scales with current. The drops of
+the two levels on VDD_DEC add, so the limit is split between them. Peak
+power is the specification's IR workload (low-SNR frames at the iteration
+limit with the input stream full and register traffic running). The chip's
+own drop up to the taps is outside these figures.
+
+.. list-table:: IR shares and measured drop
+   :header-rows: 1
+   :widths: 30 8 10 10 21 21
+
+   * - rail
+     - share at peak
+     - at 1.2 V
+     - at 1.25 x peak
+     - sign-off, at peak
+     - IR maps, at 1.25 x peak
+   * - ldpc_core VDD_DEC, block pins to cells
+     - 1.2%
+     - 14.4 mV
+     - 1.5%
+     - 0.10% (r08)
+     - 0.15% (r09)
+   * - top VDD_DEC, taps to block pins
+     - 0.4%
+     - 4.8 mV
+     - 0.5%
+     - 0.83% (r08, tool row)
+     - 0.49%, block-feed mesh (r09)
+   * - top VSS
+     - 0.4%
+     - 4.8 mV
+     - 0.5%
+     - 0.81% (r08, tool row)
+     - 0.49%, block-feed mesh (r09)
+   * - top VDD, always-on
+     - 0.4%
+     - 4.8 mV
+     - 0.5%
+     - 0.06% (r08)
+     - 0.21% (r09)
+   * - VDD_DEC over both levels
+     - 1.6%
+     - 19.2 mV
+     - 2.0%
+     -
+     - 0.64% (r09)
+
+The sign-off column is the grid analysis of ``signoff run``. The IR maps
+(``make ir-maps``) feed the top's VDD_DEC and VSS straps with ldpc_core's own
+pin currents, because the sign-off analysis of the top puts the block's whole
+current on one node (see `Status at release 1.0`_). Peak power at typ on the workload is
+268.9 mW for ldpc_core on VDD_DEC and 1.5 mW for the always-on logic on VDD
+(r08; the top's run counts 270.4 mW in all).
 
 
 Power controller
 ================
 
-The chip's power controller drives pwr_req and pwr_good and reads pwr_ack. All
-three are asynchronous levels. The controller must:
+The chip's power controller drives pwr_req and pwr_good and reads pwr_ack.
+All three are asynchronous levels. The block passes pwr_req and pwr_good
+through two-flop synchronizers on clk, which reset to pwr_req = 1 and
+pwr_good = 0, and drives pwr_ack from a flop, so pwr_ack does not glitch. The
+controller must:
 
 * Synchronize pwr_ack with two flops in its own clock domain.
 * Hold each level for at least three clk cycles.
@@ -50,101 +144,570 @@ three are asynchronous levels. The controller must:
 * Take pwr_ack only as the answer to its own pwr_req. pwr_ack also rises while
   rst_n resets the block.
 
-To turn the decoder off the controller raises pwr_req. The block finishes the
-frame in decoding and sends it, waits for its stream partners for at most
+To turn the decoder off the controller raises pwr_req and waits for pwr_ack.
+The block closes its input port after the frame in progress, finishes and
+sends the frame in decoding, waits for its stream partners for at most
 PD_TIMEOUT clk cycles in all, and then isolates and resets the decoder and
-raises pwr_ack. This takes at most PD_TIMEOUT + 8,000 clk cycles (about
-81 us at the reset value). To turn it on again the controller closes the
-switch, raises pwr_good once VDD_DEC is good, and lowers pwr_req. pwr_ack falls
-within 28 clk cycles.
+raises pwr_ack. This takes at most PD_TIMEOUT + 8,000 clk cycles (about 81 us
+at the reset value of 4,096). The controller then lowers pwr_good and opens
+the switch. The frames that are dropped and counted are listed under Power
+control in doc/interface.rst.
+
+To turn it on again the controller closes the switch, raises pwr_good once
+VDD_DEC is good, and lowers pwr_req. pwr_ack falls within 28 clk cycles of the
+later of the two changes, and in_ready can rise from the next cycle.
 
 pwr_good falling while the decoder is on is taken as a supply fault. The block
 isolates at once without waiting and loses the frames it holds, so the
 controller should cut the supply only after pwr_ack.
 
+The sequencer moves one step a clk cycle (rtl/ldpc_power_seq.v). Edges are
+counted from the change at the pins, and the synchronizers take two or three
+of them.
 
-Clocks and resets
-=================
+.. list-table:: Power sequence, clk edges
+   :header-rows: 1
+   :widths: 16 24 60
 
-=====  =========  =================================
-clock  period     source
-=====  =========  =================================
-clk    6.666 ns   chip clock generator
-aclk   13.332 ns  same generator, synchronous to clk
-=====  =========  =================================
+   * - sequence
+     - clk edge
+     - block
+   * - power-up
+     - 3 or 4
+     - decoder clock on, domain reset held for 16 cycles
+   * -
+     - 19 or 20
+     - domain reset released
+   * -
+     - 20 or 21
+     - isolation released
+   * -
+     - 21 or 22
+     - pwr_ack lowered, cfg_port_enable raised
+   * -
+     - 22 or 23
+     - in_ready can rise
+   * - power-down
+     - 3 or 4
+     - drain starts (cfg_drain high)
+   * -
+     - end of drain
+     - the edge that ends the drain, at least 8 cycles after it started and
+       once nothing is held, stops the decoder clock, asserts isolation and
+       lowers cfg_port_enable
+   * -
+     - next
+     - domain reset asserted
+   * -
+     - next
+     - pwr_ack raised
+   * - supply loss
+     - 3 or 4
+     - decoder clock stopped, isolation asserted, then the last two steps of
+       power-down (pwr_ack high on edge 5 or 6)
 
-* aclk's rising edges fall on every other rising edge of clk. The block times
-  every clk to aclk transfer as a synchronous path, so the chip must balance
-  the two clocks at the block's pins. Any skew left between them must be
-  added to the block's cross-domain paths in the chip's timing.
-* Both clocks must run whenever rst_n or aresetn is asserted, and each reset
-  must stay asserted for at least three cycles of its own clock. Isolation,
-  the decoder's domain reset, pwr_ack and the flops that feed the other clock
+A pwr_good fall during power-up stops it. The decoder then stays off with
+pwr_ack high and nothing is reported.
+
+
+Isolation and reset
+===================
+
+Every one of the 86 outputs of ldpc_core passes a clamp in the top, an AND
+gate on VDD that holds it low while the power sequencer's isolate is high.
+Isolation is asserted from the first step of power-down to the third step of
+power-up, and whenever the sequencer is in reset. The top's stream outputs
+(in_ready and out_*) therefore read 0 while the decoder is off, and so do
+STATUS[1] and STATUS[2]. The decoder's inputs need no clamps. Nothing is
+retained, because the sequencer resets the domain on every power-up, and no
+level shifter is needed since both supplies are 1.2 V.
+
+In test_mode the clamps are held open, because they take the sequencer's
+isolate gated by test_mode. The UPF names the sequencer's isolate alone as the
+isolation signal. A power-aware simulation of scan with this UPF would clamp
+the decoder's outputs whenever the sequencer's isolate is high, which the
+netlist does not do, so such a simulation should force the isolation off.
+
+Resets follow these rules (the behaviour is in doc/interface.rst, Resets):
+
+* rst_n resets the clk domain and, through the power sequencer, the decoder.
+  aresetn resets the aclk domain. Each passes a two-flop synchronizer in its
+  own domain, with asynchronous assertion and synchronous release.
+* Each reset must stay asserted for at least three cycles of its own clock
+  with that clock running. By the third clk edge of rst_n the decoder is
+  isolated, its clock is stopped, its domain reset is asserted and pwr_ack is
+  high.
+* Both clocks must run whenever rst_n or aresetn is asserted. Isolation, the
+  decoder's domain reset, pwr_ack and the flops that feed the other clock
   domain take their reset on a clock edge.
 * clk must also run while the decoder is off, because the power sequencer
   runs on it.
 * rst_n and aresetn can be asserted independently. aresetn must also reset
   the AXI master that drives the block, because a transaction in flight is
   abandoned.
-* In scan shift both clocks run at 25 MHz.
-
-The block publishes its clock insertion delays in its timing views. Its own
-clk and aclk sinks are balanced with ldpc_core's registers inside it.
 
 
-Keep-out
-========
+Clocks
+======
 
-The northeast corner of the die, 350 x 350 um from the corner, holds no cell
-and no Metal1 to Metal5 of the block. It is reserved for the chip's process and
-temperature monitor, whose connections leave through the north and east edges
-of the keep-out. The LEF carries it as an obstruction on Metal1 to Metal5.
+=====  ==========================  =================================
+clock  period                      source
+=====  ==========================  =================================
+clk    6.666 ns, 40 ns in shift    chip clock generator
+aclk   13.332 ns, 40 ns in shift   same generator, synchronous to clk
+=====  ==========================  =================================
 
+aclk's rising edges fall on every other rising edge of clk. The block times
+every clk to aclk transfer as a synchronous path of one clk period, with both
+clocks edge-aligned at its pins, so the chip must deliver them aligned there.
+Any skew left between the two pins must be added to the block's cross-domain
+paths in the chip's timing. In scan shift both clocks run at 25 MHz with
+aligned rising edges.
+
+Inside the block the clock gate feeds ldpc_core's tree, whose insertion delay
+is held to 1.5 ns at slow. The top delays its own clk registers by the gate
+and that delay, and delays the root of aclk until its registers meet the mean
+of the clk registers, so the registers of both levels and both clocks see
+one clock. The top publishes the resulting insertion delays in its timing
+views.
+
+.. list-table:: Insertion delay published by the top, ns (r08)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - figure
+     - fast
+     - typ
+     - slow
+   * - clk, max clock-tree path (Liberty)
+     - 0.778
+     - 1.130
+     - 1.804
+   * - clk, min clock-tree path (Liberty)
+     - 0.429
+     - 0.649
+     - 1.010
+   * - aclk, max clock-tree path (Liberty)
+     - 0.826
+     - 1.196
+     - 1.894
+   * - aclk, min clock-tree path (Liberty)
+     - 0.791
+     - 1.145
+     - 1.818
+   * - clk, the top's 44 registers, mean / latest (views session)
+     - 0.797 / 0.800
+     - 1.182 / 1.186
+     - 1.888 / 1.894
+
+The Liberty figures are the clock-tree paths at the least input slew of each
+table. The last row is the figure that each corner's timing session prints
+(build/lawsonite_ldpc/abstract/views_*.log). It covers the top's own clk
+registers only, not aclk's.
+
+Every port budget in the constraints counts from the clock at the block's
+registers, not from the clock pin. The chip therefore balances its tree so
+that its own flops on the stream and AXI interfaces are clocked together with
+the block's registers. The block's clk and aclk pins are sinks that receive
+the clock earlier than those flops by the published insertion delay. Any
+difference between the chip's flops and the block's registers comes out of
+the port budgets. The
+published clk and aclk figures differ by 0.090 ns at slow, less than the
+spread of ldpc_core's register latency (0.228 ns at slow, r08 ECO stage), so
+the chip can drive both pins at one arrival time.
+
+For flat timing of both levels, ldpc_core's own views publish its insertion
+delay of clk as 0.625, 0.891 and 1.368 ns (max clock-tree path at fast, typ
+and slow, r08).
+
+
+Ports
+=====
 
 Pins
-====
+----
 
-=====  =======  ===============================================================
-side   layer    ports
-=====  =======  ===============================================================
-west   Metal3   in_valid, in_ready, in_data[47:0], in_last, near mid height
-east   Metal3   out_valid, out_ready, out_data[47:0], out_last,
-                out_status[4:0], below the keep-out
-south  Metal2   s_axi_*, irq, pwr_req, pwr_good, pwr_ack, clk, aclk, rst_n,
-                aresetn, scan_en, test_mode, scan_in[17:0], scan_out[17:0]
-=====  =======  ===============================================================
+Every signal port has a port buffer (sg13g2_buf_4) of its own in the top, so
+the chip sees one known load and drive at each pin. Signals use Metal1 to
+Metal5 and the grids Metal5 to TopMetal2. The top has 259 signal pins and the
+three supply pins at the taps.
 
-Signals use Metal1 to Metal5 and the grids Metal5 to TopMetal2.
+.. list-table:: Pin sides and positions (r08)
+   :header-rows: 1
+   :widths: 8 14 44 34
+
+   * - side
+     - layer
+     - ports
+     - position
+   * - west
+     - Metal3
+     - in_valid, in_ready, in_data[47:0], in_last
+     - y 216.7 to 274.7
+   * - east
+     - Metal3
+     - out_valid, out_ready, out_data[47:0], out_last, out_status[4:0]
+     - y 807.2 to 853.4, below the keep-out
+   * - south
+     - Metal2, Metal4
+     - s_axi_* that the block reads or drives, irq at x 1239.4
+     - x 954.2 to 1358.4, bresp and rresp at x 1505.3 to 1507.2
+   * - south
+     - Metal2, Metal4
+     - the 22 unread inputs s_axi_awaddr[1:0], s_axi_araddr[1:0],
+       s_axi_wdata[31:16], s_axi_wstrb[3:2]
+     - x 1.9 to 6.7 and 2982.7 to 2986.6
+   * - south
+     - Metal2
+     - aclk, aresetn, clk, pwr_ack, pwr_req, pwr_good, rst_n
+     - x 1150.1, 1447.7, 1454.4, 1469.8, 1470.7, 1474.6, 1495.7
+   * - south
+     - Metal2, Metal4
+     - test_mode, scan_en, scan_in[17:0], scan_out[17:0]
+     - test_mode at x 1679.0. scan_en and scan_in[6:0], [15:10] at x 2309.8
+       to 2315.5, scan_in[9:7] at 2708.2 to 2709.1, scan_in[17:16] at
+       2987.5. scan_out[15:0] at x 2361.6 to 2371.2, scan_out[17:16] at
+       1506.2 to 1507.2
+
+The unread AXI inputs still need a driven level from the chip.
+
+Port budgets
+------------
+
+The budgets below are the chip's share of each path, given to the block as
+input and output delays. The block's share is the period less the 0.2 ns
+setup uncertainty and the chip's share. Inputs are timed with an
+sg13g2_buf_4 driving them and outputs with a 20 fF load, and hold with 50 ps
+of uncertainty at the fast corner.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 20 30 10 20 20
+
+   * - interface
+     - ports
+     - clock
+     - chip's share, max / min
+     - block's share
+   * - demodulator stream
+     - in_valid, in_data, in_last; in_ready
+     - clk
+     - 2.7 / 0.0 ns
+     - 3.766 ns
+   * - output stream
+     - out_valid, out_data, out_last, out_status; out_ready
+     - clk
+     - 3.6 / 0.0 ns
+     - 2.866 ns
+   * - AXI4-Lite
+     - s_axi_*, irq
+     - aclk
+     - 6.7 / 0.0 ns
+     - 6.432 ns
+   * - scan
+     - scan_in, scan_out (chains 0 to 16 on clk, 17 on aclk)
+     - clk, aclk
+     - a fifth of the period, 1.333 ns in func and decoder_off, 8.0 ns in
+       scan_shift
+     - the rest
+   * - power control
+     - pwr_req, pwr_good; pwr_ack
+     - none
+     - none, asynchronous
+     - 3.0 ns at most between the pin and its first or last flop
+   * - resets
+     - rst_n, aresetn
+     - none
+     - none, asynchronous
+     - 3.0 ns at most to the synchronizers (func, decoder_off)
+   * - test controls
+     - test_mode, scan_en
+     - static
+     - low in func and decoder_off, high in scan_shift
+     -
+
+The chip times the block in three modes, one constraints file each:
+
+* func, everything at the functional clocks.
+* decoder_off, always-on logic only, with the decoder clock gate closed and
+  isolation asserted. This is the mode while VDD_DEC is off.
+* scan_shift, every chain shifting at 25 MHz with scan_en, test_mode, rst_n
+  and aresetn held high. The stream and AXI budgets stand as in func.
 
 
 Test
 ====
 
-test_mode is high for scan test only. It forces the decoder clock gate on,
-turns isolation off and lets both synchronized resets follow rst_n and aresetn,
-so VDD_DEC must be on during scan test. The 18 chains shift at 25 MHz with
-scan_en high. Chains 0 to 15 are in ldpc_core on clk, chain 16 is the top's clk
-logic and chain 17 the top's aclk logic. Memory BIST is started through the
-register file and needs no test pin.
+Scan
+----
+
+.. list-table:: Scan chains (r08, scan reports of the placement stage)
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - chains
+     - level
+     - clock
+     - flops
+   * - 0 to 15
+     - ldpc_core
+     - clk
+     - 922 in chains 0, 3, 6, 9 and 12, 923 in the others, 14,763 in all
+   * - 16
+     - top, clk logic
+     - clk
+     - 44
+   * - 17
+     - top, aclk logic
+     - aclk
+     - 205
+
+Chain k runs from scan_in[k] to scan_out[k]. Every chain stays within one
+domain and one clock, and no chain ends on the first stage of a synchronizer.
+The chains are stitched in placement order.
+
+* test_mode is high for scan test only. It forces the decoder clock gate on,
+  holds the clamps open and lets both synchronized resets follow rst_n and
+  aresetn, so VDD_DEC must be on during scan test.
+* scan_en is high while shifting. The tester holds rst_n and aresetn high for
+  the whole shift.
+* Both scan controls must be low in functional use.
+* Only the shift is timed (mode scan_shift). Capture, with test_mode high and
+  scan_en low, has no mode of its own.
+
+Memory BIST
+-----------
+
+Memory BIST needs no test pin. It runs March C- on all 17 SRAMs at once and
+is started by software through the register file (doc/interface.rst, BIST
+from software). The procedure is:
+
+1. Check that the decoder is on and idle, STATUS[0] = 1 and STATUS[1] = 0,
+   with no power-down requested. A beat, frame or output held anywhere makes
+   the decoder refuse, so the demodulator stream should be paused.
+2. Set IRQ_ENABLE[1] and IRQ_ENABLE[2] if the end is to raise irq.
+3. Write 1 to BIST_CTRL[0] (0x018) with wstrb[0] set.
+4. A request that the register file refuses at once sets STATUS[5] and
+   IRQ_STATUS[2]. Otherwise STATUS[3] to STATUS[5] are cleared and the
+   decoder starts (STATUS[2] rises) or refuses within four clk cycles.
+5. The input port is closed while BIST runs, for 2,560 to 3,000 clk cycles
+   (17.1 to 20.0 us at 150 MHz).
+6. At the end STATUS[3] is set and STATUS[4] is 1 if any macro failed
+   (IRQ_STATUS[1]), or STATUS[5] is set for a refusal (IRQ_STATUS[2]).
+7. Clear IRQ_STATUS by writing 1 to its bits.
+
+STATUS[4] is one flag for all 17 SRAMs, so the registers do not tell which
+macro failed. A request still in progress when the decoder goes off or into
+reset ends as refused, and aresetn clears it without an answer. In our
+netlist check (r08 block) BIST ended 2,602 clk cycles after the request with
+STATUS 0x09 (on, done), and a stuck read data bit in one bank macro gave
+0x19 (done, fail).
+
+
+Keep-out and monitor
+====================
+
+The northeast corner of the die, 350 x 350 um from the corner at
+(2639.44, 1517.32) to (2989.44, 1867.32), is reserved for the chip's process
+and temperature monitor. Its west 309.68 um lie over ldpc_core, which carries
+the keep-out as a placement blockage and a Metal1 to Metal5 obstruction (x from
+2599.1 and y from 1456.4 in ldpc_core). The east 40.32 um are the top's east
+column, whose rows end below the keep-out.
+
+In the r08 layout the keep-out holds no cell, no row and no Metal1 to Metal5
+shape in either level (``make check-layout`` and the GDS read-back). It is
+covered on the upper layers by the supply grid:
+
+* TopMetal1, ldpc_core's supply straps, 4 um wide, running north-south over
+  the block's height. Six VDD_DEC and six VSS straps cross the keep-out,
+  alternating every 25 um between x 2657.6 and 2932.6. The top's VSS strap
+  of the east column (x 2970.24 to 2974.24) also runs through it.
+* TopMetal2, the top's straps, 10 um wide, running east-west. Seven VDD_DEC
+  straps (ending at x 2934.62) and eight VSS straps (ending at x 2974.24)
+  cross the keep-out, alternating every 23.34 um, with vias to the block's
+  TopMetal1 straps wherever they cross.
+
+The top's LEF leaves Metal1 to Metal5 free in the keep-out and obstructs
+them over the rest of the outline. It obstructs TopMetal1 and TopMetal2 over
+the whole outline, the keep-out included, because the straps above stand
+there.
+
+The chip places the monitor as a fixed instance inside the keep-out. The
+monitor overlaps the block's outline, so the chip's placement checks must
+allow that overlap, and the monitor needs its own halo to the block's shapes
+along the keep-out's west and south edges. The monitor must use no layer
+above Metal5.
+
+The keep-out's north and east edges are the die edges of the block, so the
+chip reaches the monitor on Metal1 to Metal5 across those edges. The block
+obstructs Metal1 to Metal5 beyond the keep-out's west and south edges, so a
+net that comes from the chip's west or south must be routed round the block
+outside its outline and enter from the north or east. The monitor's pins
+should face north or east for this reason.
+
+The monitor takes its supply and ground from the chip's own grid, brought in
+on Metal1 to Metal5 across the north or east edge. The block offers no supply
+pin in the keep-out. The straps over it carry VDD_DEC, which is off
+while the decoder is off, and VSS, and none of them may be tapped.
 
 
 Hand-off views
 ==============
 
-=====================  =======================================================
-view                   contents
-=====================  =======================================================
-GDS                    both levels merged
-LEF                    outline, pins, VDD, VDD_DEC and VSS pins at the taps,
-                       keep-out obstruction
-Liberty                slow (1.08 V, 125 C) and fast (1.32 V, -40 C) timing
-netlist                Verilog gate netlist with the scan chains stitched
-SPEF                   parasitics at each corner
-SDC                    one per mode, func, decoder_off and scan_shift
-UPF                    VDD and VDD_DEC domains, VDD_DEC switched outside the
-                       block, isolation by the clamps
-IR maps                static drop of VDD and VDD_DEC at 1.25 x peak
-scan chains            the 18 chains and their lengths
-=====================  =======================================================
+The chip receives the block as one folder, build/views, which ``make views``
+gathers from the finish stage and the abstracts of both levels. Each view is
+then read back by another program than the one that wrote it, and
+build/views/readback.txt lists the verdicts with the commit, the hashes of
+both DEFs and the sign-off runs compared. The target fails if any read-back
+fails, and ``make views-fault`` shows each read-back failing on a bad copy of
+its view.
 
-The Makefile builds every view from a clean checkout.
+.. list-table:: Views (LEVEL is ldpc_core or lawsonite_ldpc)
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - view
+     - files
+     - read back by
+   * - GDS
+     - lawsonite_ldpc.gds, ldpc_core.gds
+     - KLayout: one top cell, outline equal to the DEF die, ldpc_core placed
+       once and equal to its own GDS, no Metal1 to Metal5 shape in the
+       keep-out
+   * - netlist
+     - lawsonite_ldpc.v, ldpc_core.v
+     - OpenSTA links both with every cell from Liberty; cells counted against
+       the DEF less fillers
+   * - LEF
+     - lawsonite_ldpc.lef, ldpc_core.lef
+     - parsed: pins against the netlist's ports, supply pins at the taps,
+       keep-out free of Metal1 to Metal5 and equal to the layout's blockages
+   * - Liberty
+     - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - OpenSTA reads each; corner, pins and insertion delay checked
+   * - SPEF
+     - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - nets and capacitance of each corner against sign-off's parasitics
+   * - SDC
+     - lawsonite_ldpc.MODE.sdc for func, decoder_off and scan_shift;
+       ldpc_core.MODE.sdc for func and scan_shift
+     - each read alone with the views' netlist and SPEF; worst setup at slow
+       and hold at fast within 10 ps of sign-off's figure for the mode
+   * - UPF
+     - lawsonite_ldpc.upf
+     - read_upf of the layout tool on the top's netlist, then every name
+       looked up and the supply ports compared with the LEF's supply pins
+   * - IR maps
+     - ir_maps/LEVEL.RAIL.png, LEVEL.RAIL.voltage.csv, report.txt
+     - pictures decoded, node files parsed against the DEF's instances
+
+The chip needs the top's views. The top's netlist instantiates ldpc_core, so
+the block's netlist, Liberty, SPEF and GDS come along for flat timing, LVS
+and power analysis.
+
+* The LEF abstracts close every routing layer over the outline but for the
+  pins. The top's has the keep-out cut out of its Metal1 to Metal5
+  obstructions (scripts/views_lef.py), and its only supply pins are VDD,
+  VDD_DEC and VSS on TopMetal2 at the taps.
+* The Liberty views are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
+  (1.32 V, -40 C), each written in a timing session of its own. Their
+  insertion delays are given under Clocks.
+* The SPEF is OpenROAD's extraction of the final DEF with the kit's rules,
+  which have one model, scaled to three RC corners as in sign-off:
+  capacitance 1.12 times nominal at slow, 1.0 at typ and 0.88 at fast,
+  resistance nominal. We do not use the layout tool's own extraction, which
+  read 4% more capacitance on the r07 top.
+* The constraints are one file per mode, written by OpenROAD's timer after
+  the mode's constraints were read on the final DEF behind the clock tree.
+  Every budget names its reference pin and every pattern is resolved, so a
+  file needs neither the level's common constraints nor the sign-off tool's
+  sdc.tcl. One reference pin serves slow and fast together, where sign-off
+  picks the nearest at each corner. The read-back times the cells with the flow
+  platform's Liberty (revision 0.1.3), as sign-off does, rather than the
+  kit's (0.1.4) that the layout flow reads.
+* The UPF states the domains PD_TOP and PD_DEC (u_core), VDD_DEC as a supply
+  port switched outside the block, and the isolation by the clamps. The
+  views' copy names the isolation signal as the register pin of the final
+  netlist (u_power_seq.isolate_q$_DFF_P_/Q), because the flattened netlist
+  no longer has the RTL name. The read-back does not check what the
+  isolation does. That the clamps hold every output of u_core low is covered
+  by the decoder-off netlist simulation (``make decoder-off``).
+
+The release views were gathered by ``make views`` from the r08 layout,
+rebuilt from a clean checkout in r09, and read back against that run's
+sign-off of both levels: 24 of 24 read-backs pass, and each of the ten
+stand-alone SDC files agrees with sign-off within 1.3 ps (r09).
+
+
+Status at release 1.0
+=====================
+
+The release layout is r08 (2026-12-21), the first on the 1.6:1 outline. Its
+die is 2989.44 x 1867.32 um, 5,582,257 um2 and 1.601:1, and both levels
+together fill 63.3% of the core less the keep-out. ldpc_core has 112,812
+cells and 17 SRAMs, the top 1,913 cells. r09 is ``make signoff RELEASE=1``
+from a clean checkout with an empty build folder, which rebuilt the same
+layout, ran sign-off whole under the release bars and then every own check.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - r07 sign-off
+     - r08 flow (ECO stage)
+     - r08 sign-off
+   * - ldpc_core setup, slow (func)
+     - +0.488 ns
+     - +0.295 ns
+     - +0.489 ns
+   * - ldpc_core hold, fast
+     - +0.113 ns
+     - +0.074 ns
+     - +0.100 ns
+   * - top setup, slow (func)
+     - +0.576 ns
+     - +0.654 ns
+     - +0.655 ns
+   * - top hold, fast
+     - +0.072 ns
+     - +0.054 ns
+     - +0.080 ns
+   * - DRC markers, LVS
+     - 0, match
+     -
+     - 0, match at both levels
+   * - verdict, ldpc_core
+     - SIGNOFF PASS
+     -
+     - SIGNOFF PASS
+   * - verdict, top
+     - SIGNOFF OPEN (ir, goals)
+     -
+     - SIGNOFF OPEN (ir)
+
+The flow figures are the ECO stage's, timed on the layout tool's parasitics,
+and are not sign-off figures. Under the release bars (r09) the verdicts are
+SIGNOFF PASS for ldpc_core and SIGNOFF FAIL for the top, whose only failing
+check is ir (the two tool rows).
+
+What is not signed off
+----------------------
+
+* The top's IR drop on VDD_DEC and VSS (rows ir:drop/VDD_DEC and ir:drop/VSS
+  of signoff/pending) is open as a tool row. Sign-off's grid analysis draws
+  all of ldpc_core's current at one node in the block's centre and reads
+  0.83% and 0.81% against 0.4% (r08). Our block-feed mesh, which draws the
+  block's current pin by pin from the block's own grid analysis, stands in
+  (see `IR drop`_). The top is therefore not signed off, and under the
+  release bars its verdict is SIGNOFF FAIL for these two rows alone.
+* The SRAM clock pins lead their registers by 0.40 to 0.50 ns at slow and
+  0.17 to 0.27 ns at fast (r08), not the planned 0.6 ns (row
+  sram_clock_lead). Setup and hold at the macro pins pass at both corners
+  (hold into the SRAMs +0.176 ns at slow and +0.095 ns at fast,
+  ``make sram-timing``, r08), with 707 of the 4,848 SRAM inputs driven by
+  hold delay cells. The row stays open as a departure from the plan.
+* Twelve mutants of sign-off's draw survive its bench (listed in
+  runs/r08-outline-and-closure.rst). Eight need a faulty memory cell, which
+  the top-level bench cannot plant, and the unit bench catches them. Four are
+  equivalent.
