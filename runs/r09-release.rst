@@ -129,4 +129,8 @@ passed, 0 failed, in 2,044 seconds. It ran beside this release run, and the
 six flat timing sessions took 409 s of it one after the other; they now run
 side by side (about 90 s), and the final run at the release commit is below.
 
-CI_FINAL
+A clean clone of 4f94699 (the release records; later commits change only
+documents) ran ``.ci/run`` alone, with an empty HOME: 20 steps passed,
+0 failed, in 1,353 seconds (22.5 minutes), within the 30-minute aim. The
+longest steps were the two sign-off runs on the RTL (326 s and 425 s) and
+the flow to GDS (177 s); flat timing took 64 s.
