@@ -4,7 +4,9 @@ kit = "ihp-sg13g2"
 cells = 5000                       # ceiling: twice the always-on logic's estimate of 2,500
 
 [limits]
-ir_drop_pct = 0.4                  # top's share of 1.6% at peak (2% at 1.25 times peak); also holds VDD
+# The 2% per rail at 1.25 times peak is 1.6% at peak. ldpc_core's own drop is 0.10% at peak, and the top's grid
+# analysis draws the block's whole current at one node, so the top takes 1.2% and ldpc_core 0.4%.
+ir_drop_pct = 1.2                  # top's share of 1.6% at peak; also holds VDD
 
 [routing]
 top_layer = "Metal5"               # signals on Metal1 to Metal5

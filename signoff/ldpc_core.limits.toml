@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 211000                     # ceiling: twice the decoder's estimate of 105,500
 
 [limits]
-ir_drop_pct = 1.2                  # ldpc_core's share of 1.6% at peak (2% at 1.25 times peak)
+ir_drop_pct = 0.4                  # ldpc_core's share of 1.6% at peak (2% at 1.25 times peak); the top has 1.2%
 
 [routing]
 top_layer = "Metal5"               # signals on Metal1 to Metal5
