@@ -71,6 +71,13 @@ VIEW_SCRIPTS      := flow/common/views.tcl flow/common/libraries.tcl
 ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/route_settings.tcl \
                      flow/common/timing_report.tcl flow/common/clock_report.tcl flow/common/summary.tcl
 
+# Scripts that only the top's stages source
+LEVEL_SCRIPTS_ldpc_core      :=
+LEVEL_SCRIPTS_lawsonite_ldpc := flow/common/port_margin.tcl
+CORE_INSERTION := $(CORE_ABSTRACT)/ldpc_core_slow.insertion $(CORE_ABSTRACT)/ldpc_core_fast.insertion
+export CORE_INSERTION_SLOW := $(CORE_ABSTRACT)/ldpc_core_slow.insertion
+export CORE_INSERTION_FAST := $(CORE_ABSTRACT)/ldpc_core_fast.insertion
+
 # The routed database after the ECO stage, which every view is made from
 ROUTED_DB_ldpc_core      := $(BUILD)/ldpc_core/eco/ldpc_core.odb
 ROUTED_DB_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb
@@ -143,7 +150,7 @@ $(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place.sum
 	@touch $$@
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/place/$(1).odb $$(sort $$(SDC_FILES_$(1))) flow/$(1)/cts.tcl $$(CTS_SCRIPTS) $$(TOOL_FILES))
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/place/$(1).odb $$(sort $$(SDC_FILES_$(1))) flow/$(1)/cts.tcl $$(CTS_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $(if $(filter lawsonite_ldpc,$(1)),$$(CORE_INSERTION)) $$(TOOL_FILES))
 
 $(BUILD)/$(1)/cts/done: $(BUILD)/$(1)/cts.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
@@ -155,7 +162,7 @@ $(BUILD)/$(1)/cts/done: $(BUILD)/$(1)/cts.sum
 	@touch $$@
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/cts/$(1).odb $$(sort $$(SDC_FILES_$(1))) flow/$(1)/route.tcl $$(ROUTE_SCRIPTS) $$(TOOL_FILES))
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/cts/$(1).odb $$(sort $$(SDC_FILES_$(1))) flow/$(1)/route.tcl $$(ROUTE_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
 
 $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
@@ -167,7 +174,7 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route.sum
 	@touch $$@
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(TOOL_FILES))
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
 
 $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
@@ -288,5 +295,6 @@ clean:
 
 FORCE:
 include mk/checks.mk
+include mk/balance.mk
 include tools/equiv.mk
 include mk/signoff.mk

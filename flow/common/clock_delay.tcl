@@ -1,12 +1,13 @@
 # CLOCK ROOT DELAY
-# clock_times gives the slow-corner latency of a clock at the given pins.
+# clock_times gives the latency of a clock at the given pins, at the slow
+# corner unless another scene is named.
 # delay_clock_root puts one buffer between a clock net and its loads, less
 # the instance named by skip, beside the first of them, and returns it.
 # delay_clock_loads does so for the given loads alone.
-proc clock_times {clock pins} {
+proc clock_times {clock pins {scene slow}} {
     set times {}
     foreach pin $pins {
-        with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+        with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
         if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
             lappend times [expr {($early + $late) / 2.0}]
         }

@@ -7,6 +7,9 @@ source flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if {$level eq "lawsonite_ldpc"} {
+    source flow/common/port_margin.tcl
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]

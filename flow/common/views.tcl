@@ -33,17 +33,28 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
 
-# The insertion delay that the view publishes, for the record
+# INSERTION DELAY
+# The view publishes the latest register's delay (max_clock_tree_path). The
+# mean, which the level above balances its own registers against, goes into
+# a file of its own, midway between the early and late arrival as the flow
+# measures its trees.
 set latencies {}
+set midpoints {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"] {
     with_output_to_variable text {report_arrival -digits 4 $pin}
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         lappend latencies $late
+        lappend midpoints [expr {($early + $late) / 2.0}]
     }
 }
+set mean_late [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set mean_mid [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
 puts [format "insertion delay of clk at %s: mean %.3f ns, latest %.3f ns over %d registers" $corner \
-          [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [tcl::mathfunc::max {*}$latencies] \
-          [llength $latencies]]
+          $mean_late [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+set insertion [open $results/${level}_$corner.insertion w]
+puts $insertion [format "clk %s mean %.4f late %.4f latest %.4f registers %d" $corner $mean_mid $mean_late \
+                     [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+close $insertion
 
 # LAYOUT VIEW
 # Every routing layer of the level is closed over its area, so the level

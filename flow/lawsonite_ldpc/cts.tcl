@@ -19,15 +19,103 @@ set clock_cells {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_cells -max_slew 0.12
 detailed_placement
 
+# TOP AGAINST BLOCK
+# The tree builder balances the top's clk registers against the latest of
+# ldpc_core's registers, the delay that its views publish, so in release 1.0
+# they ran behind the block's mean by 0.29 ns at slow and 0.07 ns at fast.
+# The single-load chain ahead of them is shortened, one buffer at a time,
+# while that brings the two levels' means closer at both corners. A buffer
+# slows more from fast to slow than the block's tree, which is partly wire,
+# so the corners are balanced together, not each exactly.
+source flow/common/clock_delay.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clk_net [[$block findBTerm clk] getNet]
+set clk_registers [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
+set block_clock [get_pins u_core/clk]
+foreach scene {slow fast} {
+    set insertion [open $::env(CORE_INSERTION_[string toupper $scene])]
+    regexp {mean ([-0-9.]+)} [read $insertion] -> block_insertion($scene)
+    close $insertion
+}
+
+proc level_skew {} {
+    set skew {}
+    foreach scene {slow fast} {
+        set top [mean [clock_times clk $::clk_registers $scene]]
+        set core [expr {[lindex [clock_times clk $::block_clock $scene] 0] + $::block_insertion($scene)}]
+        dict set skew $scene [expr {$top - $core}]
+    }
+    return $skew
+}
+
+proc skew_cost {skew} {
+    return [tcl::mathfunc::max {*}[lmap value [dict values $skew] {expr {abs($value)}}]]
+}
+
+# Buffers from the clk port towards the top's registers that drive one buffer each
+proc chain_buffers {} {
+    set chain {}
+    set net $::clk_net
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set output [[$next findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getMaster]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[lindex $loads 0] getName]]} {
+            break
+        }
+        lappend chain $next
+        set net $output
+    }
+    return $chain
+}
+
+set skew [level_skew]
+puts [format "top against block before: %.3f ns at slow, %.3f ns at fast" [dict get $skew slow] [dict get $skew fast]]
+set chain_removed 0
+while {[dict get $skew slow] > 0 && [dict get $skew fast] > 0} {
+    set chain [chain_buffers]
+    if {![llength $chain]} {
+        break
+    }
+    set buffer [lindex $chain end]
+    set name [$buffer getName]
+    set gain {}
+    foreach scene {slow fast} {
+        set times [clock_times clk [list $name/A $name/X] $scene]
+        dict set gain $scene [expr {[dict get $skew $scene] - ([lindex $times 1] - [lindex $times 0])}]
+    }
+    if {[skew_cost $gain] >= [skew_cost $skew] - 0.002} {
+        break
+    }
+    remove_buffers [list $name]
+    incr chain_removed
+    detailed_placement
+    estimate_parasitics -placement
+    set skew [level_skew]
+}
+puts [format "top against block after %d buffers removed: %.3f ns at slow, %.3f ns at fast" $chain_removed \
+          [dict get $skew slow] [dict get $skew fast]]
+
 # aclk's tree is built apart and comes out far earlier. Its root is delayed,
 # one buffer at a time, until its registers meet the mean of the clk
 # registers, since every transfer between the two clocks is timed as
 # synchronous.
-source flow/common/clock_delay.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set aclk_net [[$block findBTerm aclk] getNet]
-set clk_registers [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
 set clk_mean [mean [clock_times clk $clk_registers]]
 set aclk_mean [mean [clock_times aclk $clk_registers]]
 set aclk_delay 0
@@ -42,6 +130,7 @@ puts [format "aclk root delayed by %d buffers: aclk %.3f ns, clk %.3f ns" $aclk_
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source flow/common/port_margin.tcl
 estimate_parasitics -placement
 set report_clocks {clk aclk}
 source flow/common/clock_report.tcl
