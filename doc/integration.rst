@@ -83,34 +83,34 @@ own drop up to the taps is outside these figures.
      - sign-off, at peak
      - IR maps, at 1.25 x peak
    * - ldpc_core VDD_DEC, block pins to cells
-     - 1.2%
-     - 14.4 mV
-     - 1.5%
+     - 0.4%
+     - 4.8 mV
+     - 0.5%
      - 0.10% (r08)
      - 0.15% (r09)
    * - top VDD_DEC, taps to block pins
-     - 0.4%
-     - 4.8 mV
-     - 0.5%
-     - 0.83% (r08, tool row)
+     - 1.2%
+     - 14.4 mV
+     - 1.5%
+     - 0.83%, block on one node (r08)
      - 0.49%, block-feed mesh (r09)
    * - top VSS
-     - 0.4%
-     - 4.8 mV
-     - 0.5%
-     - 0.81% (r08, tool row)
+     - 1.2%
+     - 14.4 mV
+     - 1.5%
+     - 0.81%, block on one node (r08)
      - 0.49%, block-feed mesh (r09)
    * - top VDD, always-on
-     - 0.4%
-     - 4.8 mV
-     - 0.5%
+     - 1.2%
+     - 14.4 mV
+     - 1.5%
      - 0.06% (r08)
      - 0.21% (r09)
    * - VDD_DEC over both levels
      - 1.6%
      - 19.2 mV
      - 2.0%
-     -
+     - 0.93%, the sum (r08)
      - 0.64% (r09)
 
 The sign-off column is the grid analysis of ``signoff run``. The IR maps

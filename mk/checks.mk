@@ -199,8 +199,12 @@ endif
 # the top's configuration of that run (its taps) with IR_TOP_CONFIG. The
 # top's straps over ldpc_core draw the current of each of its pins, taken from
 # the branch currents of ldpc_core's own grid analysis. The negative controls
-# feed the same layouts ten times that power, and pin currents with a tenth of
-# their branches left out, which must both fail.
+# feed the same layouts 25 times that power, which must fail on every rail,
+# and pin currents with a tenth of their branches left out, which must fail on
+# their sum. The grid analysis's drop on the top's VDD grows less than in
+# proportion to the power (0.21% at 1.25 times peak and 0.91% at 12.5 times on
+# the r08 layout), so ten times the power no longer fails it against the top's
+# share of 1.5%.
 IR_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core
 IR_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc
 IR_CURRENT_VDD_DEC        ?= $(IR_SIGNOFF_ldpc_core)/ir/VDD_DEC.current.csv
@@ -213,22 +217,27 @@ IR_ARGS = --power-core $(IR_SIGNOFF_ldpc_core)/power/instances.tsv \
           --block-lef $(CORE_LEF) --block-lib $(CORE_LIB_TYP) --tech-lef $(TECH_LEF) \
           --top-config $(IR_TOP_CONFIG) \
           --openroad $(OPENROAD) --threads $(CHECK_THREADS)
-IR_SHORT_VSS = $(CHECKS_SCRATCH)/ir_maps_fault/VSS.current.csv
+IR_SHORT_VSS = $(CHECKS_SCRATCH)/ir_maps_fault_current/VSS.current.csv
 
-.PHONY: ir-maps ir-maps-fault
+.PHONY: ir-maps ir-maps-fault ir-maps-fault-current
 ir-maps:
 	@rm -rf $(CHECKS)/ir_maps
 	@python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_CURRENT_VSS) \
 	  --scale 1.25 --out $(CHECKS)/ir_maps
 
-ir-maps-fault:
-	@rm -rf $(CHECKS)/ir_maps_fault $(CHECKS)/ir_maps_fault_current $(CHECKS_SCRATCH)/ir_maps_fault
+ir-maps-fault: ir-maps-fault-current
+	@rm -rf $(CHECKS)/ir_maps_fault
 	@! python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_CURRENT_VSS) \
-	  --scale 12.5 --out $(CHECKS)/ir_maps_fault \
-	  || { echo "ten times the scaled power passed the IR maps"; exit 1; }
-	@grep -q ' FAIL ' $(CHECKS)/ir_maps_fault/report.txt \
-	  || { echo "the IR maps failed for another reason than the drop"; cat $(CHECKS)/ir_maps_fault/report.txt; exit 1; }
-	@echo "IR maps: ten times the power fails on the drop"
+	  --scale 31.25 --out $(CHECKS)/ir_maps_fault \
+	  || { echo "25 times the scaled power passed the IR maps"; exit 1; }
+	@for rail in ldpc_core.VDD_DEC lawsonite_ldpc.VDD lawsonite_ldpc.VDD_DEC lawsonite_ldpc.VSS; do \
+	  grep -q "^$$rail  *worst drop .* FAIL " $(CHECKS)/ir_maps_fault/report.txt \
+	  || { echo "25 times the power did not fail $$rail on its drop"; cat $(CHECKS)/ir_maps_fault/report.txt; exit 1; }; \
+	done
+	@echo "IR maps: 25 times the power fails on the drop of every rail"
+
+ir-maps-fault-current:
+	@rm -rf $(CHECKS)/ir_maps_fault_current $(dir $(IR_SHORT_VSS))
 	@$(call require,$(IR_CURRENT_VSS),ldpc_core VSS branch currents)
 	@mkdir -p $(dir $(IR_SHORT_VSS))
 	@awk -F, 'NR == 1 || $$4 != "TopMetal1" || ++count % 10' $(IR_CURRENT_VSS) > $(IR_SHORT_VSS)

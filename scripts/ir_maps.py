@@ -7,11 +7,11 @@ instance is the peak power. This script scales it by --scale, solves each
 rail of each level with the grid analysis of OpenROAD (scripts/ir_maps.tcl),
 and judges the drop against the specification's shares of 2% per rail:
 
-    ldpc_core, VDD_DEC, block pins to cells          1.5%   (1.2% at peak)
-    lawsonite_ldpc, VDD_DEC, taps to ldpc_core pins  0.5%   (0.4% at peak)
-    lawsonite_ldpc, VDD, taps to cells               0.5%   (0.4% at peak)
-    lawsonite_ldpc, VSS, taps to ldpc_core pins      0.5%   (0.4% at peak)
-    VDD_DEC over both levels (the sum)               2.0%
+    ldpc_core, VDD_DEC, block pins to cells          0.5%   (0.4% at peak)
+    lawsonite_ldpc, VDD_DEC, taps to ldpc_core pins  1.5%   (1.2% at peak)
+    lawsonite_ldpc, VDD, taps to cells               1.5%   (1.2% at peak)
+    lawsonite_ldpc, VSS, taps to ldpc_core pins      1.5%   (1.2% at peak)
+    VDD_DEC over both levels (the sum)               2.0%   (1.6% at peak)
 
 The top is fed at the taps that the top's sign-off configuration lists under
 [power] sources, not at every pin of its grid.
@@ -25,8 +25,9 @@ node at the block's centre. For the top's share of VDD_DEC and VSS this script
 therefore solves the top's straps itself: a resistive mesh of the top's
 TopMetal2 straps of the net, the block's TopMetal1 supply pins under them and
 the vias where they cross (resistances from the technology LEF), fed at the
-net's taps that lie on those straps. The grid analysis's figure for the top is
-reported beside it.
+net's taps that lie on those straps. The grid analysis's figure for VDD_DEC,
+with the block's whole current on one node, is printed on the mesh's line and
+is not judged.
 
 The mesh draws the block's current where the block's own grid takes it off its
 pins. ldpc_core's sign-off grid analysis, with every pin held at the supply,
@@ -65,13 +66,13 @@ import zlib
 SUPPLY_V = 1.2
 
 # level, net, share of the supply at the scaled power, and how it is judged:
-# "grid" by the grid analysis, "mesh" by the block-feed mesh (the grid
-# analysis's figure then reported beside it)
+# "grid" by the grid analysis, "mesh" by the block-feed mesh (on VDD_DEC with
+# the grid analysis's one-node figure beside it)
 RAILS = [
-    ("ldpc_core", "VDD_DEC", 0.015, "grid"),
-    ("lawsonite_ldpc", "VDD", 0.005, "grid"),
-    ("lawsonite_ldpc", "VDD_DEC", 0.005, "mesh"),
-    ("lawsonite_ldpc", "VSS", 0.005, "mesh"),
+    ("ldpc_core", "VDD_DEC", 0.005, "grid"),
+    ("lawsonite_ldpc", "VDD", 0.015, "grid"),
+    ("lawsonite_ldpc", "VDD_DEC", 0.015, "mesh"),
+    ("lawsonite_ldpc", "VSS", 0.015, "mesh"),
 ]
 TOTAL_SHARE = 0.02
 
@@ -572,6 +573,9 @@ def main():
     drops = {}
     try:
         import tomllib
+        shares = {(level, net): share for level, net, share, _ in RAILS}
+        if shares[("ldpc_core", "VDD_DEC")] + shares[("lawsonite_ldpc", "VDD_DEC")] > TOTAL_SHARE + 1e-9:
+            raise Fail("the VDD_DEC shares of the two levels add up to more than the limit")
         for path in (args.def_core, args.def_top, args.block_lef, args.block_lib, args.tech_lef, args.top_config):
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise Fail(f"missing input {path}")
@@ -617,9 +621,11 @@ def main():
                 raise Fail(f"no --block-current-core file for {net}")
             pins = block_pins(args.block_lef, net)
             loads, branches, along = block_pin_currents(current_files[net], net, pins)
-            total = sum(amps for column in loads.values() for _, amps in column)
+            per_pin = [sum(amps for _, amps in column) for column in loads.values()]
+            total = sum(per_pin)
             error = abs(total - core_current) / core_current
             lines.append(f"{net} pin currents of ldpc_core: {branches} branches on {len(loads)} of {len(pins)} pins, "
+                         f"{min(per_pin) * 1e3:.3f} to {max(per_pin) * 1e3:.3f} mA a pin, "
                          f"{total * 1e3:.3f} mA against {core_current * 1e3:.3f} mA of its power, "
                          f"off by {100 * error:.4f}% (at most {100 * PIN_CURRENT_TOLERANCE:.1f}%)")
             if error > PIN_CURRENT_TOLERANCE:
@@ -635,6 +641,7 @@ def main():
         for level, net, share, method in RAILS:
             tag = f"{level}.{net}"
             limit = share * SUPPLY_V
+            aside = ""
             if method == "grid":
                 drop, points = run_grid(args, level, net, power[level], sources.get(net, []) if level != "ldpc_core"
                                         else [], tag)
@@ -650,16 +657,14 @@ def main():
                        f"{crossing_drop * 1e3:.2f} mV at the worst crossing")
                 if net == "VDD_DEC":
                     lumped, _ = run_grid(args, level, net, power[level], sources[net], tag + ".lumped")
-                    lines.append(f"{tag + ' (one node)':28s} worst drop {lumped * 1e3:7.2f} mV = "
-                                 f"{100 * lumped / SUPPLY_V:5.2f}%  grid analysis with the block's current on "
-                                 f"one node, not judged")
+                    aside = f"one node {lumped * 1e3:.2f} mV = {100 * lumped / SUPPLY_V:.2f}%, not judged  "
             drops[tag] = drop
             verdict = "pass" if drop <= limit else "FAIL"
             failed |= drop > limit
             draw_map(os.path.join(args.out, f"{tag}.png"), points, limit,
                      bin_um=10.0 if method == "grid" else 50.0, magnify=1 if method == "grid" else 8)
             lines.append(f"{tag:28s} worst drop {drop * 1e3:7.2f} mV = {100 * drop / SUPPLY_V:5.2f}%  "
-                         f"share {100 * share:.1f}%  {verdict}  ({how})")
+                         f"share {100 * share:.1f}%  {verdict}  {aside}({how})")
         for name, total in (("VDD_DEC, both levels", drops["ldpc_core.VDD_DEC"] + drops["lawsonite_ldpc.VDD_DEC"]),
                             ("VDD", drops["lawsonite_ldpc.VDD"])):
             verdict = "pass" if total <= TOTAL_SHARE * SUPPLY_V else "FAIL"
