@@ -18,11 +18,12 @@ DROP = re.compile(r"^(\d+(?:\.\d*)?(?:e[-+]?\d+)?) % \(at most ([\d.]+)\), ([\d.
 
 
 class Row:
-    def __init__(self, name, verdict, figure, keys=()):
+    def __init__(self, name, verdict, figure, keys=(), failing=()):
         self.name = name
         self.verdict = verdict
         self.figure = figure
         self.keys = list(keys)
+        self.failing = list(failing)
 
 
 # PENDING LIST
@@ -71,9 +72,11 @@ def read_classes():
 # VERDICT OF A GROUP OF CHECKS
 # A check that signoff left open passes here only while every failing item
 # under it still has a row in signoff/pending. With only, the verdict is that
-# of the items it selects.
+# of the items it selects. Under --release sign-off fails the items that a
+# pending row covers instead of leaving them open, so those rows are returned
+# as failing, not as rows with nothing under them.
 def judge(name, checks, pending, only=None):
-    failed, opened, keys = [], [], []
+    failed, opened, keys, failing = [], [], [], []
     for check, body in checks:
         status = body.get("status")
         items = [item for item in body.get("items", []) if only is None or only(item.get("name", ""))]
@@ -82,6 +85,9 @@ def judge(name, checks, pending, only=None):
             continue
         if status != "open":
             failed.append(check if only is None else ", ".join(item.get("name", "") for item in bad))
+            for item in bad:
+                found = pending_keys(pending, name, check, item.get("name", ""))
+                failing.extend(key for key in found if key not in failing)
             continue
         if not bad:
             failed.append(f"{check} open with no failing item")
@@ -93,10 +99,10 @@ def judge(name, checks, pending, only=None):
             else:
                 failed.append(f"{check}:{item.get('name')} open with no pending row")
     if failed:
-        return "FAIL", failed, []
+        return "FAIL", failed, [], failing
     if opened:
-        return "OPEN", sorted(set(opened)), keys
-    return "PASS", [], []
+        return "OPEN", sorted(set(opened)), keys, []
+    return "PASS", [], [], []
 
 
 def digest(path):
@@ -180,11 +186,11 @@ def level_rows(level, runs, steps, pending, classes):
         rows.append(Row(f"{level} sign-off", "PASS", verdict_line))
     elif verdict == "OPEN":
         open_checks = [(name, body) for name, body in checks.items() if body.get("status") == "open"]
-        state, named, keys = judge(level, open_checks, pending)
+        state, named, keys, failing = judge(level, open_checks, pending)
         if not open_checks:
             state, named = "FAIL", ["no check is open in the report"]
         rows.append(Row(f"{level} sign-off", state,
-                        verdict_line if state == "OPEN" else f"{verdict_line}; {', '.join(named)}", keys))
+                        verdict_line if state == "OPEN" else f"{verdict_line}; {', '.join(named)}", keys, failing))
     else:
         rows.append(Row(f"{level} sign-off", "FAIL", verdict_line))
 
@@ -192,7 +198,7 @@ def level_rows(level, runs, steps, pending, classes):
     absent = [name for name in classes if name not in checks]
     for class_name in class_names:
         members = [(name, checks[name]) for name in classes if classes[name] == class_name and name in checks]
-        state, named, keys = judge(level, members, pending)
+        state, named, keys, failing = judge(level, members, pending)
         passed = [name for name, body in members if body.get("status") == "pass"]
         not_applicable = [name for name, body in members if body.get("status") == "n/a"]
         parts = [f"{len(passed)} passed"]
@@ -204,14 +210,14 @@ def level_rows(level, runs, steps, pending, classes):
         if lost:
             state = "FAIL"
             parts.append(f"missing from the report: {', '.join(lost)}")
-        rows.append(Row(f"{level} {class_name} checks", state, ", ".join(parts), keys))
+        rows.append(Row(f"{level} {class_name} checks", state, ", ".join(parts), keys, failing))
     extra = [name for name in checks if name not in classes]
     if extra:
-        state, named, keys = judge(level, [(name, checks[name]) for name in extra], pending)
+        state, named, keys, failing = judge(level, [(name, checks[name]) for name in extra], pending)
         figure = f"{len(extra)} of no known class ({', '.join(extra)})"
         rows.append(Row(f"{level} other checks", state,
                         figure + (f", {'open' if state == 'OPEN' else 'failed'}: {', '.join(named)}"
-                                  if state != "PASS" else ""), keys))
+                                  if state != "PASS" else ""), keys, failing))
 
     # TIMING
     for kind in ("setup", "hold"):
@@ -228,10 +234,11 @@ def level_rows(level, runs, steps, pending, classes):
             continue
         worst, item = min(((float(match.group(1)), item) for match, item in slacks), key=lambda pair: pair[0])
         _, mode, corner = item["name"].split("/", 2)
-        state, named, keys = judge(level, [("slack", checks["slack"])], pending,
-                                   only=lambda text, kind=kind: text.startswith(kind + "/"))
+        state, named, keys, failing = judge(level, [("slack", checks["slack"])], pending,
+                                            only=lambda text, kind=kind: text.startswith(kind + "/"))
         figure = f"{worst:+.3f} ns, {mode} at {corner}, worst of {len(items)} modes and corners"
-        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""), keys))
+        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""),
+                        keys, failing))
 
     # POWER
     name = f"{level} power"
@@ -241,11 +248,12 @@ def level_rows(level, runs, steps, pending, classes):
     elif power is None:
         rows.append(Row(name, "FAIL", "no power_mw figure in the report"))
     else:
-        state, named, keys = judge(level, [("power", checks["power"])], pending)
+        state, named, keys, failing = judge(level, [("power", checks["power"])], pending)
         total = [item.get("text", "") for item in checks["power"].get("items", []) if item.get("name") == "total"]
         run = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total[0]) if total else None
         figure = f"{power:.1f} mW" + (f" on {run.group(1)}, {run.group(2)} at {run.group(3)}" if run else "")
-        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""), keys))
+        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""),
+                        keys, failing))
 
     # IR DROP
     name = f"{level} IR drop"
@@ -258,12 +266,13 @@ def level_rows(level, runs, steps, pending, classes):
         rows.append(Row(name, "FAIL", "no drop item in the ir check" if not items
                         else f"drop not read from {unread[0]}"))
     else:
-        state, named, keys = judge(level, [("ir", checks["ir"])], pending)
+        state, named, keys, failing = judge(level, [("ir", checks["ir"])], pending)
         limits = {match.group(2) for match, _ in drops}
         figure = ", ".join(f"{item['name'][5:]} {float(match.group(1)):.3g} %"
                            + ("" if len(limits) == 1 else f" (at most {match.group(2)} %)") for match, item in drops)
         figure += f" (at most {limits.pop()} %)" if len(limits) == 1 else ""
-        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""), keys))
+        rows.append(Row(name, state, figure + (f", failed: {', '.join(named)}" if state == "FAIL" else ""),
+                        keys, failing))
     return rows, True
 
 
@@ -389,7 +398,7 @@ def own_rows(steps, pending):
 # Only the levels whose report was read, and the own checks that ran, can
 # show that a row has nothing left under it.
 def unused_rows(pending, rows, judged):
-    used = {key for row in rows for key in row.keys}
+    used = {key for row in rows for key in row.keys + row.failing}
     ran = {key for key, title, _ in OWN_CHECKS if any(row.name == f"own {title}" and row.verdict != "NOT RUN"
                                                       for row in rows)}
     return [key for key in pending if key not in used
@@ -443,8 +452,14 @@ def main():
             lines.append(f"{row.name:{width}s}{row.verdict:9s}{row.figure}")
             if row.keys:
                 lines.append(f"{'':{width + 9}s}pending: {', '.join(row.keys)}")
+            if row.failing:
+                lines.append(f"{'':{width + 9}s}pending but failed: {', '.join(row.failing)}")
         lines.append("")
 
+    failing = list(dict.fromkeys(key for row in every for key in row.failing))
+    if failing:
+        lines.append(f"pending rows whose items sign-off failed rather than left open: {', '.join(failing)}")
+        lines.append("")
     stale = unused_rows(pending, every, judged)
     if stale:
         lines.append(f"pending rows with nothing failing under them: {', '.join(stale)}")

@@ -87,6 +87,23 @@ def setup_open_unlisted(folder):
     edit_report(folder, "lawsonite_ldpc", change)
 
 
+# Under --release sign-off fails an item that a pending row covers instead of
+# leaving it open. The planted row is new, so the undoctored copy cannot show it.
+def release_fails_pending_row(folder):
+    with open(os.path.join(folder, "pending"), "a") as handle:
+        handle.write("lawsonite_ldpc:ir:drop/VDD  planted: failed by the release bars\n")
+
+    def change(report):
+        report.update(verdict="FAIL", release=True)
+        report["checks"]["ir"]["status"] = "fail"
+        next(item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD")["status"] = "fail"
+    edit_report(folder, "lawsonite_ldpc", change)
+    edit_step(folder, "lawsonite_ldpc", ".log",
+              lambda text: re.sub(r"^SIGNOFF \w+ .*$", "SIGNOFF FAIL lawsonite_ldpc (not signed off): 30 passed; "
+                                  "failed: ir", text, flags=re.M))
+    edit_step(folder, "lawsonite_ldpc", ".rc", lambda text: "1\n")
+
+
 def own_check_fails(folder):
     edit_step(folder, "scan_shift", ".rc", lambda text: "2\n")
 
@@ -103,6 +120,8 @@ FAULTS = (
     ("top report without power", top_without_power, r"^lawsonite_ldpc power +FAIL +no power check"),
     ("top report without figures", top_without_figures, r"^lawsonite_ldpc sign-off +FAIL +.*has no figures"),
     ("setup open with no pending row", setup_open_unlisted, r"^lawsonite_ldpc setup +FAIL +.*no pending row"),
+    ("pending row failed under the release bars", release_fails_pending_row,
+     r"^pending rows whose items sign-off failed rather than left open: .*lawsonite_ldpc:ir:drop/VDD(,|$)"),
     ("own check fails", own_check_fails, r"^own scan-shift +FAIL +exit 2"),
     ("own check not run", own_check_not_run, r"^own flat-timing +NOT RUN"),
 )
