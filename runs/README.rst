@@ -24,13 +24,20 @@ r07    bbc30c1     ldpc_core       sign-off       +0.488   0.000    +0.113  0   
 r07    2e1445a     lawsonite_ldpc  sign-off       +0.576   0.000    +0.072  0         0    1,881, 0.029 mm2    r07-whole-signoff
 r08    87f35c8     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r08-outline-and-closure
 r08    fe9a5c8     lawsonite_ldpc  sign-off       +0.655   0.000    +0.080  0         0    1,913, 0.030 mm2    r08-outline-and-closure
+r09    66451ef     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r09-release
+r09    66451ef     lawsonite_ldpc  sign-off       +0.655   0.000    +0.080  0         0    1,913, 0.030 mm2    r09-release
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
-The r07 and r08 rows are sign-off's own slacks (setup at slow, hold at fast,
-func mode) of whole runs; in both ldpc_core is SIGNOFF PASS and the top
-SIGNOFF OPEN. r07 ran on the layout of r06, r08 on the 1.6:1 outline.
+The r07, r08 and r09 rows are sign-off's own slacks (setup at slow, hold at
+fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and
+the top SIGNOFF OPEN. r07 ran on the layout of r06, r08 on the 1.6:1 outline.
 runs/signoff.csv holds the figures of the r08 runs, as ``signoff run
 --record`` wrote them.
+
+r09 is release 1.0, ``make signoff RELEASE=1`` from a clean checkout of
+66451ef with an empty build folder. It rebuilt the r08 layout with every flow
+figure equal and ran sign-off under the release bars, where ldpc_core is
+SIGNOFF PASS and the top SIGNOFF FAIL on its two IR items alone.
 
 The r03 overflow is the share of the die over capacity in a trial global
 route. r02 ran on RTL that was not yet committed, with the units of
