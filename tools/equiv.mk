@@ -3,18 +3,36 @@ EQUIV_TOOL    := eqcheck
 EQUIV_THREADS ?= 3
 EQUIV_BUDGET  ?= 3600
 EQUIV_SCRATCH ?= /var/cache/lawsonite/equiv
-EQUIV_LEVELS  := ldpc_core lawsonite_ldpc
+EQUIV_LEVELS  := ldpc_core lawsonite_ldpc lawsonite_ldpc_eco
+
+# Each check's top, RTL and folder. lawsonite_ldpc_eco proves the top after
+# the functional ECO (mk/eco.mk) against the patched RTL.
+EQUIV_TOP_ldpc_core          := ldpc_core
+EQUIV_TOP_lawsonite_ldpc     := lawsonite_ldpc
+EQUIV_TOP_lawsonite_ldpc_eco := lawsonite_ldpc
+EQUIV_RTL_ldpc_core           = $(RTL)
+EQUIV_RTL_lawsonite_ldpc      = $(RTL)
+EQUIV_RTL_lawsonite_ldpc_eco  = $(ECO_RTL)
+EQUIV_DIR_ldpc_core          := $(BUILD)/ldpc_core/equiv
+EQUIV_DIR_lawsonite_ldpc     := $(BUILD)/lawsonite_ldpc/equiv
+EQUIV_DIR_lawsonite_ldpc_eco := $(BUILD)/eco/equiv
+EQUIV_SYNTH_ldpc_core          := $(BUILD)/ldpc_core/synth/ldpc_core.v
+EQUIV_SYNTH_lawsonite_ldpc     := $(BUILD)/lawsonite_ldpc/synth/lawsonite_ldpc.v
+EQUIV_SYNTH_lawsonite_ldpc_eco := $(BUILD)/eco/synth/lawsonite_ldpc.v
 
 EQUIV_NETLIST_ldpc_core      ?= $(BUILD)/ldpc_core/final/ldpc_core.v
 EQUIV_NETLIST_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.v
+EQUIV_NETLIST_lawsonite_ldpc_eco ?= $(BUILD)/eco/final/lawsonite_ldpc.v
 
 # SRAMs are compared at their pins, and so is ldpc_core at the top, as a box
 # with the ports of its RTL.
 EQUIV_LIBS_ldpc_core      = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 EQUIV_LIBS_lawsonite_ldpc = $(CELL_LIB_SLOW)
+EQUIV_LIBS_lawsonite_ldpc_eco = $(CELL_LIB_SLOW)
 
 EQUIV_CLOCKS_ldpc_core      := clk
 EQUIV_CLOCKS_lawsonite_ldpc := clk aclk
+EQUIV_CLOCKS_lawsonite_ldpc_eco := clk aclk
 
 # SCAN
 # Scan is held off. The RTL ties the scan outputs to 0, while the chains
@@ -28,55 +46,60 @@ EQUIV_REF_OPTIONS_ldpc_core          := --remove-port scan_out
 EQUIV_NETLIST_OPTIONS_ldpc_core      := --drop scan_out
 EQUIV_REF_OPTIONS_lawsonite_ldpc     :=
 EQUIV_NETLIST_OPTIONS_lawsonite_ldpc := --tie 'scan_out[16]' --tie 'scan_out[17]'
+EQUIV_REF_OPTIONS_lawsonite_ldpc_eco     :=
+EQUIV_NETLIST_OPTIONS_lawsonite_ldpc_eco := --tie 'scan_out[16]' --tie 'scan_out[17]'
+BLACKBOXES_lawsonite_ldpc_eco := ldpc_core
+SDC_lawsonite_ldpc_eco = $(SDC_lawsonite_ldpc)
 
 # PLANTED FAULTS
 # One AND on a datapath net becomes an OR. A fault may end with no answer
 # (exit 2) instead of a difference (exit 1), and either counts as caught.
 EQUIV_FAULT_ldpc_core      := sg13g2_and2_1 sg13g2_or2_1 'u_cnu.u_inverse.u_log.'
 EQUIV_FAULT_lawsonite_ldpc := sg13g2_and2_1 sg13g2_or2_1 'u_regfile.w_data_q['
+EQUIV_FAULT_lawsonite_ldpc_eco := sg13g2_and2_1 sg13g2_or2_1 'u_regfile.eco_carry'
 EQUIV_FAULT_BUDGET         ?= 900
 
 .PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) $(addprefix equiv-fault-,$(EQUIV_LEVELS))
-equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
+equiv: equiv-ldpc_core equiv-lawsonite_ldpc
 
 # PROOF
 # A missing netlist, a refused input, no answer or a netlist that was
 # rebuilt while the check ran all fail.
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 	@test -s $(EQUIV_NETLIST_$*) || { echo "missing netlist of $*: $(EQUIV_NETLIST_$*)"; exit 1; }
-	@rm -rf $(BUILD)/$*/equiv
-	@mkdir -p $(BUILD)/$*/equiv/inputs $(BUILD)/$*/equiv/synth
+	@rm -rf $(EQUIV_DIR_$*)
+	@mkdir -p $(EQUIV_DIR_$*)/inputs $(EQUIV_DIR_$*)/synth
 	@echo "equivalence of $*"
-	@sha256sum $(EQUIV_NETLIST_$*) > $(BUILD)/$*/equiv/netlist.sha256
-	@python3 tools/equiv_netlist.py $(EQUIV_NETLIST_$*) $(BUILD)/$*/equiv/inputs/netlist.v $(EQUIV_NETLIST_OPTIONS_$*)
+	@sha256sum $(EQUIV_NETLIST_$*) > $(EQUIV_DIR_$*)/netlist.sha256
+	@python3 tools/equiv_netlist.py $(EQUIV_NETLIST_$*) $(EQUIV_DIR_$*)/inputs/netlist.v $(EQUIV_NETLIST_OPTIONS_$*)
 
-	@THREADS=$(EQUIV_THREADS) EQUIV_STAGES=$(BUILD)/$*/equiv/inputs/stages \
-	  SYNTH_TOP=$* SYNTH_OUTPUT_DIR=$(BUILD)/$*/equiv/synth SYNTH_SOURCES="$(RTL)" \
+	@THREADS=$(EQUIV_THREADS) EQUIV_STAGES=$(EQUIV_DIR_$*)/inputs/stages \
+	  SYNTH_TOP=$(EQUIV_TOP_$*) SYNTH_OUTPUT_DIR=$(EQUIV_DIR_$*)/synth SYNTH_SOURCES="$(EQUIV_RTL_$*)" \
 	  SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
 	  SYNTH_INCLUDE=rtl SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  $(SYNTH_TOOL) tools/equiv_synth.tcl > $(BUILD)/$*/equiv/synth/synth.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$*/equiv/synth/synth.log; exit 1; }
-	@cmp -s $(BUILD)/$*/equiv/synth/$*.v $(BUILD)/$*/synth/$*.v \
+	  $(SYNTH_TOOL) tools/equiv_synth.tcl > $(EQUIV_DIR_$*)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR_$*)/synth/synth.log; exit 1; }
+	@cmp -s $(EQUIV_DIR_$*)/synth/$(EQUIV_TOP_$*).v $(EQUIV_SYNTH_$*) \
 	  && echo "stages: from a synthesis equal to the flow's" \
-	  || echo "stages: the synthesis differs from $(BUILD)/$*/synth/$*.v (RTL or script changed since)"
+	  || echo "stages: the synthesis differs from $(EQUIV_SYNTH_$*) (RTL or script changed since)"
 
-	@$(SYNTH_TOOL) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	@$(SYNTH_TOOL) ref --top $(EQUIV_TOP_$*) $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	  -I rtl --language 1364-2005 $(EQUIV_REF_OPTIONS_$*) --threads $(EQUIV_THREADS) \
-	  --findings $(BUILD)/$*/equiv/ref.findings -o $(BUILD)/$*/equiv/inputs/ref.v $(RTL) \
-	  > $(BUILD)/$*/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD)/$*/equiv/ref.log; exit 1; }
+	  --findings $(EQUIV_DIR_$*)/ref.findings -o $(EQUIV_DIR_$*)/inputs/ref.v $(EQUIV_RTL_$*) \
+	  > $(EQUIV_DIR_$*)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR_$*)/ref.log; exit 1; }
 
-	@python3 tools/equiv_job.py --top $* --inputs inputs $(addprefix --lib ,$(EQUIV_LIBS_$*)) \
+	@python3 tools/equiv_job.py --top $(EQUIV_TOP_$*) --inputs inputs $(addprefix --lib ,$(EQUIV_LIBS_$*)) \
 	  $(addprefix --clock ,$(EQUIV_CLOCKS_$*)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
-	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $(BUILD)/$*/equiv/job.yaml
+	  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $(EQUIV_DIR_$*)/job.yaml
 
 # The checker refuses a path through a symbolic link, so it runs in the
 # real folder behind $(BUILD), and the job names its inputs from there.
-	@cd $$(realpath $(BUILD)/$*/equiv) && start=$$(date +%s) \
+	@cd $$(realpath $(EQUIV_DIR_$*)) && start=$$(date +%s) \
 	  && { $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; } \
 	  && echo "exit $$status after $$(( $$(date +%s) - start )) s" > result.txt \
 	  && grep -h -m 1 "Verdict:" check.log >> result.txt; \
 	  cat result.txt; test "$$status" -eq 0 || { tail -n 20 check.log; exit 1; }
-	@sha256sum --quiet -c $(BUILD)/$*/equiv/netlist.sha256 \
+	@sha256sum --quiet -c $(EQUIV_DIR_$*)/netlist.sha256 \
 	  || { echo "$(EQUIV_NETLIST_$*) changed during the check; run it again"; exit 1; }
 
 # NEGATIVE CONTROL
@@ -85,10 +108,10 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 $(addprefix equiv-fault-,$(EQUIV_LEVELS)): equiv-fault-%: equiv-%
 	@rm -rf $(EQUIV_SCRATCH)/$*_fault
 	@mkdir -p $(EQUIV_SCRATCH)/$*_fault
-	@cp -r $(BUILD)/$*/equiv/inputs $(EQUIV_SCRATCH)/$*_fault/inputs
-	@python3 tools/equiv_netlist.py $(BUILD)/$*/equiv/inputs/netlist.v $(EQUIV_SCRATCH)/$*_fault/inputs/netlist.v \
+	@cp -r $(EQUIV_DIR_$*)/inputs $(EQUIV_SCRATCH)/$*_fault/inputs
+	@python3 tools/equiv_netlist.py $(EQUIV_DIR_$*)/inputs/netlist.v $(EQUIV_SCRATCH)/$*_fault/inputs/netlist.v \
 	  --swap $(EQUIV_FAULT_$*)
-	@sed 's/^budget_wall_s: .*/budget_wall_s: $(EQUIV_FAULT_BUDGET)/' $(BUILD)/$*/equiv/job.yaml \
+	@sed 's/^budget_wall_s: .*/budget_wall_s: $(EQUIV_FAULT_BUDGET)/' $(EQUIV_DIR_$*)/job.yaml \
 	  > $(EQUIV_SCRATCH)/$*_fault/job.yaml
 	@cd $$(realpath $(EQUIV_SCRATCH)/$*_fault) && start=$$(date +%s) \
 	  && { $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; } \
