@@ -272,8 +272,9 @@ Counters live in the always-on register file and survive power-down.
    * - 0x000
      - CAPABILITY
      - RO
-     - 0x4C4400A3
-     - [3:0] check units (3), [7:4] iteration maximum (10), [31:16] 0x4C44
+     - 0x4C4401A3
+     - [3:0] check units (3), [7:4] iteration maximum (10), [11:8] revision
+       (1), [31:16] 0x4C44
    * - 0x004
      - CONTROL
      - RW
@@ -315,6 +316,12 @@ Counters live in the always-on register file and survive power-down.
      - RW
      - 0x00000000
      - [4:0] mask for IRQ_STATUS
+   * - 0x024
+     - UNCORRECTED
+     - RO
+     - 0x00000000
+     - [15:0] frames handed to the serializer without converging, saturating
+       at 0xFFFF (revision 1)
 
 Unlisted bits read 0 and ignore writes.
 
@@ -360,11 +367,23 @@ Bits 1 and 2 follow the decoder through its clamps and read 0 while it is off.
 The other bits are held in the register file and survive power-down. A 0 from
 a clamp always reads as safe: not busy, not running.
 
+* CAPABILITY[11:8] is the revision of the register map. It reads 1 from
+  revision 1 (release 1.2), which added UNCORRECTED, so CAPABILITY resets to
+  0x4C4401A3. In releases 1.0 and 1.1 the field reads 0 and CAPABILITY resets
+  to 0x4C4400A3.
 * CONTROL[3:0] reads back as written. The decoder clamps it to 1 to 10 when it
   latches it for a frame.
 * FRAMES counts frames handed to the serializer. A frame later dropped from the
   serializer by a flush was already counted here and also counts as a power
   drop.
+* UNCORRECTED counts the frames handed to the serializer with converged = 0,
+  on the same frame-done event as FRAMES and STATUS[7]. A frame later dropped
+  from the serializer by a flush was already counted, as in FRAMES. A frame
+  lost to a power drop before it reached the serializer is not counted. The
+  count saturates at 0xFFFF like the halves of DROPS. It survives power-down
+  and rst_n, and only aresetn clears it. FRAMES wraps and UNCORRECTED does
+  not, so their difference gives the corrected frames only while UNCORRECTED
+  is below 0xFFFF and FRAMES has not wrapped.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. Bit 4 is
   set by both kinds of drop. irq is a flop holding the OR of
   IRQ_STATUS & IRQ_ENABLE one aclk cycle later.

@@ -391,6 +391,30 @@ Sequencer rules
   out_ready low. A discard run counts even while beats arrive, because a
   demodulator that never sends in_last would otherwise hold the drain open.
 
+Register file
+-------------
+
+The register file sits in the top on aclk and holds every register of
+doc/interface.rst. Revision 1 (release 1.2) adds a count of the frames that
+fail to converge, so that software can follow the channel without reading
+every frame's status. The requirements of revision 1 are:
+
+1. UNCORRECTED is a read-only register at byte address 0x024 (word 9). Bits
+   [15:0] hold the count and bits [31:16] read 0.
+2. The count goes up by one for every frame handed to the serializer with
+   converged = 0. It takes the same captured frame-done event as FRAMES and
+   STATUS[7], with the converged level captured on the same aclk edge, so all
+   three show a frame within the same four aclk cycles of its pulse.
+3. A frame dropped from the serializer by a flush after its hand-over stays
+   counted, as in FRAMES. A frame lost before it reaches the serializer, to a
+   power drop, a supply loss or rst_n, is not counted.
+4. The count saturates at 0xFFFF.
+5. The count survives power-down, supply loss and rst_n. Only aresetn clears
+   it, through the register file's clock-aligned reset as for FRAMES, so the
+   first read that the slave accepts after aresetn returns 0.
+6. CAPABILITY[11:8] is the revision and reads 1, so CAPABILITY reads
+   0x4C4401A3. The field reads 0 in releases 1.0 and 1.1.
+
 
 Levels and power domains
 ========================
@@ -699,19 +723,73 @@ IR drop
 -------
 
 The limit is 2% per rail at 1.25 times peak power, which is 1.6% at peak
-because static drop scales with current. The two levels' drops on VDD_DEC add,
-so the limit is split between them.
+because static drop scales with current. The drops of the two levels add on
+VDD_DEC and on VSS, so the limit is split between them. Sign-off judges each
+level's rails against its share at peak (signoff/ldpc_core.limits.toml and
+signoff/lawsonite_ldpc.limits.toml), and the IR maps (``make ir-maps``) judge
+the shares at 1.25 times peak.
 
-=======================================  ========  ================
-share                                    at peak   at 1.20 V
-=======================================  ========  ================
-top, taps to ldpc_core's pins (VDD_DEC)  0.4%      4.8 mV
-ldpc_core, pins to cells (VDD_DEC)       1.2%      14.4 mV
-top, VDD (always-on only)                0.4%      4.8 mV
-=======================================  ========  ================
+============================================  =======  =========  ==============
+share                                         at peak  at 1.20 V  at 1.25 x peak
+============================================  =======  =========  ==============
+ldpc_core, pins to cells (VDD_DEC, VSS)       0.4%     4.8 mV     0.5%
+top, taps to ldpc_core's pins (VDD_DEC, VSS)  1.2%     14.4 mV    1.5%
+top, VDD (always-on only)                     1.2%     14.4 mV    1.5%
+both levels (VDD_DEC, VSS)                    1.6%     19.2 mV    2.0%
+============================================  =======  =========  ==============
 
 The IR workload decodes low-SNR frames at the iteration limit with the input
 stream full and register traffic running, so both rails are at their peak.
+
+The split follows the measured drops. ldpc_core's own drop at peak is 0.10%
+on both rails (1.2 mV on VDD_DEC, 1.22 mV on VSS, sign-off r08), so its 0.4%
+leaves four times its measured drop.
+
+The top's sign-off grid analysis reads 0.833% on VDD_DEC and 0.811% on VSS
+at peak (r08). It draws the block's whole current, 224 mA at peak, at one
+node in the block's centre (u_core at 1493.34, 948.37 on VDD_DEC). The top's
+straps must then carry all of it to the middle of the block, while the real
+current leaves them at 59 VDD_DEC and 58 VSS pins spread over the block's
+2.9 mm width, so the figure overstates the top's drop. Sign-off still judges
+this figure, so the top's share must hold it, and 1.2% leaves 0.37 points.
+The maps' own grid analysis with the block on one node reads 1.37% on VDD_DEC
+at 1.25 times peak (r09), which is 1.10% at peak.
+
+The block-feed mesh of the IR maps draws the current at each pin where the
+block's own sign-off grid analysis takes it off the pin (ir/VDD_DEC.current.csv
+and ir/VSS.current.csv in ldpc_core's sign-off folder). The pin currents at
+peak, from r09's folder of ldpc_core (its files equal r08's), were read by
+the ir-maps run of release 1.1, which is ``make ir-maps`` with
+IR_SIGNOFF_ldpc_core and IR_SIGNOFF_lawsonite_ldpc set to r09's sign-off
+folders:
+
+===============================  ========================  ========================
+pins (x in ldpc_core)            VDD_DEC                   VSS
+===============================  ========================  ========================
+west edge, below 150 um          3 pins, 1.79 to 3.34 mA   3 pins, 1.19 to 2.78 mA
+west region, 150 to 630 um       10 pins, 0.05 to 6.00 mA  10 pins, 3.57 to 5.61 mA
+tiers, 630 to 2,770 um           43 pins, 3.54 to 4.40 mA  43 pins, 3.42 to 4.51 mA
+east edge, above 2,770 um        3 pins, 1.35 to 2.65 mA   2 pins, 2.04 to 2.57 mA
+all pins                         59 pins, 224.113 mA       58 pins, 224.113 mA
+===============================  ========================  ========================
+
+Both sums equal the block's 268.9 mW at 1.2 V. The 0.05 mA pin is a 133 um
+stub at x = 624.8 um. On these currents the top reads 0.49% at 1.25 times
+peak on both rails (5.91 mV on VDD_DEC, 5.90 mV on VSS), which is 0.39% at
+peak (r09).
+
+The two levels together stay within the limit on either model of the top:
+
+=================================  =========  ===============  ===========  =====
+sum                                ldpc_core  top              both levels  limit
+=================================  =========  ===============  ===========  =====
+VDD_DEC at peak, sign-off (r08)    0.10%      0.83%, one node  0.93%        1.6%
+VSS at peak, sign-off (r08)        0.10%      0.81%, one node  0.91%        1.6%
+VDD_DEC at 1.25 x peak, own (r09)  0.15%      0.49%, mesh      0.64%        2.0%
+=================================  =========  ===============  ===========  =====
+
+The IR maps do not solve ldpc_core's VSS grid, so VSS over both levels at
+1.25 times peak rests on sign-off's block figure.
 
 Port budgets
 ------------
