@@ -73,6 +73,15 @@ open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_
 step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
 
+# RELEASE 1.2: THE FUNCTIONAL ECO ON THE RELEASED TOP
+step eco_bench make eco-bench
+step eco_bench_fault make eco-bench-fault
+step eco_layout make eco-layout THREADS="$JOBS"
+step eco_equiv make equiv-fault-lawsonite_ldpc_eco
+step eco_frozen signoff_step signoff/lawsonite_ldpc_eco.toml --only frozen -j "$JOBS" --out build/signoff/ci_eco_frozen
+step eco_scan_shift make eco-scan-shift
+step eco_scan_shift_fault make eco-scan-shift-fault
+
 # OWN CHECKS ON THE ROUTED NETLISTS
 step scan_shift make scan-shift
 step decoder_off make decoder-off
