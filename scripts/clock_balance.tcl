@@ -2,7 +2,7 @@
 # Mean clk arrival at the registers of each level, linked flat with both
 # levels' parasitics at one corner, midway between early and late as the flow
 # measures its trees. SRAM clock pins lead on purpose and are left out. The
-# check fails where the top's mean and the block's differ by more than the
+# check fails where the top's clk mean and the block's differ by more than the
 # bound, or where either level has no register on clk.
 set corner   $::env(BALANCE_CORNER)
 set bound    $::env(BALANCE_BOUND)
@@ -85,13 +85,21 @@ foreach key {clk,core clk,top aclk,top} {
     }
 }
 set status 0
-foreach {name value} [list "top clk against block" [expr {$mean(clk,top) - $mean(clk,core)}] \
-                          "top aclk against block" [expr {$mean(aclk,top) - $mean(clk,core)}]] {
-    set verdict [expr {abs($value) <= $bound ? "pass" : "FAIL"}]
-    if {$verdict ne "pass"} {
-        set status 1
-    }
-    set line [format "balance %-5s %-24s %+7.3f ns  bound %.3f  %s" $corner $name $value $bound $verdict]
+set clk_skew [expr {$mean(clk,top) - $mean(clk,core)}]
+set verdict [expr {abs($clk_skew) <= $bound ? "pass" : "FAIL"}]
+if {$verdict ne "pass"} {
+    set status 1
+}
+set line [format "balance %-5s %-24s %+7.3f ns  bound %.3f  %s" $corner "top clk against block" $clk_skew $bound $verdict]
+puts $out $line
+puts $line
+
+# aclk's ports are timed against the top's own aclk registers at every
+# level, so no choice of reference moves them. Its offsets are shown, not
+# judged: flat timing covers its transfers with clk.
+foreach {name value} [list "top aclk against block" [expr {$mean(aclk,top) - $mean(clk,core)}] \
+                          "top aclk against top clk" [expr {$mean(aclk,top) - $mean(clk,top)}]] {
+    set line [format "balance %-5s %-24s %+7.3f ns  shown" $corner $name $value]
     puts $out $line
     puts $line
 }
