@@ -225,3 +225,94 @@ Results are recorded in runs/.
        beat or frame is held anywhere. Otherwise it reopens the port and
        refuses.
      - bench run ``bist``
+
+Release 1.2 ECO review
+----------------------
+
+The ECO that adds UNCORRECTED (doc/eco.rst) was reviewed by a reviewer with no
+part in the change, who had the specification's requirements, the interface
+document, the ECO plan, the patches, the script and the ECO'd netlist of the
+first trial layout. The reviewer drove the patched RTL, the ECO'd netlist and
+the released netlist with one bench in Icarus (1,260 reads, including every
+word address, aliases through address bits [11:10] and [1:0], reads on the
+edge of an increment, 65,540 frames to saturation, rst_n, aresetn, test mode
+and an unknown power-up state) and found no difference between the RTL and
+the gates. A copy of the netlist with the count enable taken from converged_q
+instead of its inverse gave 155 failures on that bench. The rows below are
+what the review found, and what the bench writer listed as weaknesses (ER-6,
+ER-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - ER-1
+     - The sign-off configuration split the planned cells as 51 for the
+       counter and 27 for the read path; the script adds 55 and 23.
+     - low (document)
+     - Counts corrected in signoff/lawsonite_ldpc_eco.toml and doc/eco.rst,
+       which now also count the copied clock branch (99 cells).
+     - the ECO stage's report ``functional_eco.rpt``, cells by kind (r11)
+   * - ER-2
+     - The final netlist holds 106 new cells, not the 98 planned: the flow's
+       ECO stage buffered four nets over the fanout limit, and existing
+       cells (the SCE pins of seven flops among them) now take these nets
+       through a buffer. The plan did not say so.
+     - low (document)
+     - doc/eco.rst describes the ECO stage's repair. The bounds hold (107
+       cells added of 131, 203 nets rerouted of 300, r11).
+     - sign-off frozen and goals (r11), equivalence of the ECO'd netlist
+       with the patched RTL (``make equiv-lawsonite_ldpc_eco``)
+   * - ER-3
+     - The documents describe revision 1, while ``make`` builds release 1.1,
+       whose benches expect CAPABILITY 0x4C4400A3 and an unmapped 0x024.
+       After 91 failed frames 0x024 reads 0x5B on revision 1 and 0 on
+       release 1.1.
+     - low (document)
+     - The register table and CAPABILITY note say which revision holds each
+       field. The frozen benches stay the tests of release 1.1, and the
+       patched bench is the test of revision 1.
+     - bench runs of ``tb/run.sh`` (1.1) and ``make eco-bench`` (1.2)
+   * - ER-4
+     - The counting rule was worded three ways: "frames decoded without
+       converging" in the table, power drops alone as losses in the note,
+       and power drop, supply loss and rst_n in the specification. A frame
+       whose frame-done pulse is cut off by a supply loss or rst_n is lost
+       without a count.
+     - low
+     - One wording in all three places: frames handed to the serializer
+       with converged = 0, and a frame lost before the hand-over, or whose
+       pulse is cut off, is not counted, as in FRAMES. No design change.
+     - bench run ``uncorrected`` (power-down, flush and rst_n cases)
+   * - ER-5
+     - In the first trial the two clock leaves hung on a branch 170 um away,
+       and aclk skew grew from 0.263 to 0.372 ns at slow (uncorrected_q[15]
+       at 1.849 ns against frames_q[30] at 1.511 ns). Scan hold from
+       scan_in[17] into the first new flop was not checked.
+     - medium
+     - The new flops get a copied branch beside the one it copies, and each
+       leaf sits at the centre of its flops: aclk registers span 1.620 to
+       1.655 ns at slow (r11). The root net carries one more inverter, so
+       aclk is 0.02 ns later against the block at slow.
+     - flat timing on the ECO'd netlist in every mode, scan_shift included
+       (``make eco-flat-timing``), sign-off slack of the ECO configuration
+   * - ER-6
+     - Under sustained failure the count saturates in about 0.4 s at an
+       iteration limit of 1, and only aresetn clears it, which also resets
+       CONTROL, PD_TIMEOUT and IRQ_ENABLE.
+     - low
+     - None: the specification asks for a saturating count that only
+       aresetn clears, like DROPS. Software reads it more often than it can
+       saturate.
+     - bench run ``uncorrected`` (saturation from 0xFFFD, aresetn clears)
+   * - ER-7
+     - FRAMES and UNCORRECTED are separate reads, and FRAMES wraps, so their
+       difference is not a snapshot.
+     - low
+     - None; the interface document says so.
+     - not tested

@@ -379,11 +379,13 @@ a clamp always reads as safe: not busy, not running.
 * UNCORRECTED counts the frames handed to the serializer with converged = 0,
   on the same frame-done event as FRAMES and STATUS[7]. A frame later dropped
   from the serializer by a flush was already counted, as in FRAMES. A frame
-  lost to a power drop before it reached the serializer is not counted. The
-  count saturates at 0xFFFF like the halves of DROPS. It survives power-down
-  and rst_n, and only aresetn clears it. FRAMES wraps and UNCORRECTED does
-  not, so their difference gives the corrected frames only while UNCORRECTED
-  is below 0xFFFF and FRAMES has not wrapped.
+  lost before it reached the serializer, to a power drop, a supply loss or
+  rst_n, is not counted, and neither is a frame whose frame-done pulse is cut
+  off by a supply loss or rst_n, which FRAMES misses too. The count saturates
+  at 0xFFFF like the halves of DROPS. It survives power-down, supply loss and
+  rst_n, and only aresetn clears it. FRAMES wraps and UNCORRECTED does not,
+  and the two are separate reads, so their difference gives the corrected
+  frames only while UNCORRECTED is below 0xFFFF and FRAMES has not wrapped.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. Bit 4 is
   set by both kinds of drop. irq is a flop holding the OR of
   IRQ_STATUS & IRQ_ENABLE one aclk cycle later.
