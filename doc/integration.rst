@@ -460,11 +460,14 @@ Scan
    * - 17
      - top, aclk logic
      - aclk
-     - 205
+     - 205 in release 1.1, 221 in release 1.2
 
 Chain k runs from scan_in[k] to scan_out[k]. Every chain stays within one
 domain and one clock, and no chain ends on the first stage of a synchronizer.
-The chains are stitched in placement order.
+The chains are stitched in placement order. In release 1.2 the sixteen flops
+of UNCORRECTED lead chain 17: scan_in[17] reaches uncorrected_q[0], and
+uncorrected_q[15] feeds frames_q[30], which led the chain in release 1.1
+(doc/eco.rst).
 
 * test_mode is high for scan test only. It forces the decoder clock gate on,
   holds the clamps open and lets both synchronized resets follow rst_n and
