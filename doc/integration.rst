@@ -265,13 +265,61 @@ paths in the chip's timing. In scan shift both clocks run at 25 MHz with
 aligned rising edges.
 
 Inside the block the clock gate feeds ldpc_core's tree, whose insertion delay
-is held to 1.5 ns at slow. The top delays its own clk registers by the gate
-and that delay, and delays the root of aclk until its registers meet the mean
-of the clk registers, so the registers of both levels and both clocks see
-one clock. The top publishes the resulting insertion delays in its timing
-views.
+is held to 1.5 ns at slow. The top's own clk registers are balanced against
+the mean of ldpc_core's registers, and the root of aclk is delayed until its
+registers meet the mean of the top's clk registers, so the registers of both
+levels and both clocks see one clock.
 
-.. list-table:: Insertion delay published by the top, ns (r08)
+In release 1.0 the tree builder balanced the top's clk registers against the
+latest of ldpc_core's registers, the max clock-tree path that the block's
+views publish, not their mean. That was not intended. The top's registers ran
+behind the block's by 0.275 ns at slow and 0.055 ns at fast, and flat hold
+from scan_in[16] into the power sequencer had 0.006 ns left. ldpc_core's
+views now also write its mean insertion delay, and the top's clock tree stage
+shortens the single-load chain ahead of its registers while that brings both
+corners nearer. The chain's buffers slow more from fast to slow than the
+block's tree, which is partly wire, so the corners are balanced together.
+
+.. list-table:: Mean clock arrival at the registers, flat, both levels linked, ns (make clock-balance)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - registers
+     - fast
+     - typ
+     - slow
+   * - ldpc_core, clk (14,763)
+     - 0.721
+     - 1.032
+     - 1.573
+   * - top, clk (44), release 1.0 (r09)
+     - 0.776
+     - 1.155
+     - 1.848
+   * - top, clk (44), release 1.1 (r10)
+     - 0.675
+     - 1.007
+     - 1.610
+   * - top against ldpc_core, release 1.0
+     - +0.055
+     - +0.123
+     - +0.275
+   * - top against ldpc_core, release 1.1
+     - -0.045
+     - -0.024
+     - +0.037
+   * - top, aclk (205), release 1.1
+     - 0.700
+     - 1.019
+     - 1.618
+
+Each figure is the mean of the early and late arrival with the constraints'
+derates. ``make clock-balance`` fails beyond 0.06 ns between the levels on
+clk. The top's registers behind its data inputs are also repaired with 0.1 ns
+more hold margin than the constraints ask (flow/common/port_margin.tcl), so
+that hold holds whichever level's registers the chip times the ports against.
+
+.. list-table:: Insertion delay published in the timing views, ns (r10)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -279,46 +327,66 @@ views.
      - fast
      - typ
      - slow
-   * - clk, max clock-tree path (Liberty)
-     - 0.778
-     - 1.130
-     - 1.804
-   * - clk, min clock-tree path (Liberty)
+   * - top clk, max clock-tree path (Liberty), ldpc_core's latest register
+     - 0.777
+     - 1.119
+     - 1.724
+   * - top clk, min clock-tree path (Liberty)
      - 0.429
      - 0.649
-     - 1.010
-   * - aclk, max clock-tree path (Liberty)
-     - 0.826
-     - 1.196
-     - 1.894
-   * - aclk, min clock-tree path (Liberty)
-     - 0.791
-     - 1.145
-     - 1.818
-   * - clk, the top's 44 registers, mean / latest (views session)
-     - 0.797 / 0.800
-     - 1.182 / 1.186
-     - 1.888 / 1.894
+     - 1.009
+   * - top aclk, max clock-tree path (Liberty)
+     - 0.700
+     - 1.015
+     - 1.608
+   * - top aclk, min clock-tree path (Liberty)
+     - 0.667
+     - 0.967
+     - 1.534
+   * - top clk, its own 44 registers, mean / latest (views session)
+     - 0.691 / 0.692
+     - 1.025 / 1.029
+     - 1.635 / 1.640
+   * - ldpc_core clk, max clock-tree path (Liberty)
+     - 0.625
+     - 0.891
+     - 1.368
+   * - ldpc_core clk, its 14,763 registers, mean / latest (views session)
+     - 0.601 / 0.656
+     - 0.841 / 0.936
+     - 1.263 / 1.437
 
 The Liberty figures are the clock-tree paths at the least input slew of each
-table. The last row is the figure that each corner's timing session prints
-(build/lawsonite_ldpc/abstract/views_*.log). It covers the top's own clk
-registers only, not aclk's.
+table. The views-session rows are the figures that each corner's timing
+session prints (build/<level>/abstract/views_*.log).
 
-Every port budget in the constraints counts from the clock at the block's
-registers, not from the clock pin. The chip therefore balances its tree so
-that its own flops on the stream and AXI interfaces are clocked together with
-the block's registers. The block's clk and aclk pins are sinks that receive
-the clock earlier than those flops by the published insertion delay. Any
-difference between the chip's flops and the block's registers comes out of
-the port budgets. The
-published clk and aclk figures differ by 0.090 ns at slow, less than the
-spread of ldpc_core's register latency (0.228 ns at slow, r08 ECO stage), so
-the chip can drive both pins at one arrival time.
+Clock references
+----------------
 
-For flat timing of both levels, ldpc_core's own views publish its insertion
-delay of clk as 0.625, 0.891 and 1.368 ns (max clock-tree path at fast, typ
-and slow, r08).
+Every port budget in the constraints counts from the clock at registers, not
+from the clock pin. The stand-alone SDC of each mode names the reference:
+
+* clk budgets (stream ports, scan ports of chains 0 to 16) use the top's clk
+  register nearest the mean arrival of the top's own clk registers. In the
+  top's own timing ldpc_core is a macro, so its registers do not count.
+* aclk budgets (AXI4-Lite, irq, scan port 17) use the top's aclk register
+  nearest the mean of the aclk registers, at every level.
+
+In a flat session of both levels the same helper picks an ldpc_core register
+for clk, since the block's registers outnumber the top's. The two references
+differ by the top-against-ldpc_core row above, at most 0.045 ns in release
+1.1, and the port registers' extra 0.1 ns of hold margin covers it. Flat
+timing met in every mode with the block's reference (hold +0.074 ns, r10).
+
+The chip drives the block's clk and aclk pins, which are sinks that receive
+the clock earlier than the reference registers by the published insertion
+delay: the top's own 44 clk registers' mean in the views session (0.691,
+1.025 and 1.635 ns at fast, typ and slow), with ldpc_core's registers within
+0.045 ns of it. The chip therefore clocks its own flops on the stream and AXI
+interfaces that much after its arrival at the clk pin, and any difference
+comes out of the port budgets. The clk and aclk figures differ by less than
+the spread of ldpc_core's register latency, so the chip can drive both pins
+at one arrival time.
 
 
 Ports
