@@ -27,6 +27,39 @@ step() {
     fi
 }
 
+# Steps started with async_step run in the background until wait_steps, which
+# reports each of them as step does.
+async_names=()
+async_pids=()
+async_starts=()
+async_step() {
+    local name=$1
+    shift
+    "$@" > "$LOGS/$name.log" 2>&1 &
+    async_names+=("$name")
+    async_pids+=("$!")
+    async_starts+=("$SECONDS")
+}
+
+wait_steps() {
+    local i
+    for i in "${!async_pids[@]}"; do
+        local name=${async_names[$i]}
+        if wait "${async_pids[$i]}"; then
+            passed=$((passed + 1))
+            echo "PASS  $name  (ended $((SECONDS - ${async_starts[$i]})) s after its start)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL  $name  (ended $((SECONDS - ${async_starts[$i]})) s after its start)"
+            tail -n 30 "$LOGS/$name.log" | sed 's/^/      /'
+        fi
+    done
+    async_names=()
+    async_pids=()
+    async_starts=()
+}
+
 # signoff's verdict line decides; SIGNOFF PARTIAL and OPEN exit 0, FAIL and ERROR do not
 signoff_step() {
     signoff run "$@"
@@ -61,9 +94,15 @@ step unit_cnu bash tests/unit/cnu/run.sh build/unit/cnu
 step unit_vn bash tests/unit/vn/run.sh build/unit/vn
 step unit_core bash tests/unit/core/run.sh build/unit/core
 
-# SIGN-OFF ON THE RTL
-step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci_core_rtl
-step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci_top_rtl
+# SIGN-OFF ON THE RTL, AND THE PATCHED BENCH OF RELEASE 1.2
+# The patched copies are made first; then the four run side by side, each on
+# part of the machine.
+step eco_rtl make eco-rtl
+async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
+async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
+async_step eco_bench make eco-bench
+async_step eco_bench_fault make eco-bench-fault
+wait_steps
 
 # FLOW AT FULL SIZE
 step flow make all THREADS="$JOBS"
@@ -74,8 +113,6 @@ step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
 
 # RELEASE 1.2: THE FUNCTIONAL ECO ON THE RELEASED TOP
-step eco_bench make eco-bench
-step eco_bench_fault make eco-bench-fault
 step eco_layout make eco-layout THREADS="$JOBS"
 step eco_equiv make equiv-fault-lawsonite_ldpc_eco
 step eco_frozen signoff_step signoff/lawsonite_ldpc_eco.toml --only frozen -j "$JOBS" --out build/signoff/ci_eco_frozen
