@@ -23,11 +23,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# NAMES
+# The database holds the netlist's names with their brackets escaped, and
+# new cells and nets must follow, or the DEF and the extraction name them
+# apart from the netlist.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_cell {name} {
+    return [$::block findInst [escaped $name]]
+}
+
 # EXISTING NETS
 # Each net the ECO joins is found through a pin of a cell or a port of the
 # released netlist, and a missing one stops the stage.
 proc pin_net {name pin} {
-    set inst [$::block findInst $name]
+    set inst [find_cell $name]
     if {$inst eq "NULL"} {
         error "no cell $name in the start layout"
     }
@@ -53,19 +65,29 @@ for {set bit 0} {$bit < 10} {incr bit} {
     set address($bit) [pin_net "u_regfile.ar_addr_q\[$bit\]\$_DFFE_PP0P_" Q]
 }
 set reset_aligned [pin_net {u_reset_aclk.aligned_q[1]$_DFF_P_} Q]
-set reset_port [port_net aresetn]
 set test_mode [port_net test_mode]
+
+# aresetn reaches logic only through its port buffer
+set reset_port ""
+foreach iterm [[port_net aresetn] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set reset_port [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$reset_port eq ""} {
+    error "aresetn has no port buffer"
+}
 
 # The read data register's D pins, which now take the new register too
 for {set bit 0} {$bit < 16} {incr bit} {
-    set read_data($bit) [$block findInst "u_regfile.r_data_q\[$bit\]\$_DFFE_PP0P_"]
+    set read_data($bit) [find_cell "u_regfile.r_data_q\[$bit\]\$_DFFE_PP0P_"]
     if {$read_data($bit) eq "NULL"} {
         error "no read data register for bit $bit"
     }
 }
 
 # Chain 17 starts at frames_q[30]; the new register goes in front of it
-set chain_head [$block findInst {u_regfile.frames_q[30]$_DFFE_PP_}]
+set chain_head [find_cell {u_regfile.frames_q[30]$_DFFE_PP_}]
 set chain_in [[$chain_head findITerm SCD] getNet]
 set scan_enable [[$chain_head findITerm SCE] getNet]
 
@@ -106,7 +128,7 @@ proc add_cell {master name place connections} {
     if {$cell_master eq "NULL"} {
         error "no cell master $master"
     }
-    set inst [odb::dbInst_create $::block $cell_master $name]
+    set inst [odb::dbInst_create $::block $cell_master [escaped $name]]
     if {$inst eq "NULL"} {
         error "could not add $name"
     }
@@ -121,7 +143,7 @@ proc add_cell {master name place connections} {
 }
 
 proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [escaped $name]]
     if {$net eq "NULL"} {
         error "could not add net $name"
     }
@@ -259,7 +281,7 @@ foreach half {0 1} {
     set xs {}
     set ys {}
     for {set bit [expr {8 * $half}]} {$bit < 8 * $half + 8} {incr bit} {
-        lassign [[$block findInst "u_regfile.uncorrected_q\[$bit\]\$_DFFE_PP_"] getLocation] x y
+        lassign [[find_cell "u_regfile.uncorrected_q\[$bit\]\$_DFFE_PP_"] getLocation] x y
         lappend xs $x
         lappend ys $y
     }
