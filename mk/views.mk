@@ -3,9 +3,9 @@
 # parasitics of both levels, the chip's constraints for each mode, the power
 # intent and the IR maps. Every view is then read back by another program than
 # the one that wrote it, and readback.txt holds the verdicts.
-VIEWS         := $(BUILD)/views
-VIEWS_WORK    := $(BUILD)/views_work
-VIEWS_FAULT   := $(BUILD)/views_fault
+# VIEWS_RELEASE picks the top: 1.2 is the functional ECO of mk/eco.mk, 1.1 the
+# released layout. ldpc_core is the same in both.
+VIEWS_RELEASE ?= 1.2
 VIEWS_THREADS ?= 4
 STA           ?= sta
 OPENROAD      ?= openroad
@@ -14,14 +14,46 @@ OPENROAD      ?= openroad
 ROUTED_DB_ldpc_core      ?= $(BUILD)/ldpc_core/route/ldpc_core.odb
 ROUTED_DB_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb
 
-# The sign-off runs of this layout, the top's power sources and the IR maps.
-# A run copied elsewhere before the next one empties its folder can be named
-# here.
-VIEWS_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core
-VIEWS_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc
-VIEWS_TAPS    ?= signoff/lawsonite_ldpc.toml
-VIEWS_IR_MAPS ?= $(BUILD)/checks/ir_maps
-VIEWS_UPF     := upf/lawsonite_ldpc.upf
+# mk/eco.mk comes later in the Makefile, so its folder is set here as well
+ECO ?= $(BUILD)/eco
+
+# RELEASES
+# Each level's final files, its abstract folder and the name of its DEF in
+# sign-off's record. The sign-off runs, the top's power sources and the IR
+# maps follow the release as well. A run copied elsewhere before the next one
+# empties its folder can be named here.
+VIEWS_FINAL_ldpc_core    := $(BUILD)/ldpc_core/final
+VIEWS_ABSTRACT_ldpc_core := $(BUILD)/ldpc_core/abstract
+VIEWS_RECORDED_ldpc_core := build/ldpc_core/final/ldpc_core.def
+VIEWS_SIGNOFF_ldpc_core  ?= $(BUILD)/signoff/ldpc_core
+
+ifeq ($(VIEWS_RELEASE),1.2)
+VIEWS                         := $(BUILD)/views
+VIEWS_FINAL_lawsonite_ldpc    := $(ECO)/final
+VIEWS_ABSTRACT_lawsonite_ldpc := $(ECO)/abstract
+VIEWS_FINISHED_lawsonite_ldpc := $(ECO)/finish/done
+VIEWS_RECORDED_lawsonite_ldpc := build/eco/final/lawsonite_ldpc.def
+VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc_eco
+VIEWS_TAPS                    ?= signoff/lawsonite_ldpc_eco.toml
+VIEWS_IR_MAPS                 ?= $(ECO)/checks/ir_maps
+else ifeq ($(VIEWS_RELEASE),1.1)
+VIEWS                         := $(BUILD)/views_1.1
+VIEWS_FINAL_lawsonite_ldpc    := $(BUILD)/lawsonite_ldpc/final
+VIEWS_ABSTRACT_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/abstract
+VIEWS_FINISHED_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/finish/done
+VIEWS_RECORDED_lawsonite_ldpc := build/lawsonite_ldpc/final/lawsonite_ldpc.def
+VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc
+VIEWS_TAPS                    ?= signoff/lawsonite_ldpc.toml
+VIEWS_IR_MAPS                 ?= $(BUILD)/checks/ir_maps
+else
+$(error VIEWS_RELEASE is 1.1 or 1.2, not '$(VIEWS_RELEASE)')
+endif
+
+VIEWS_DEF_ldpc_core      := $(VIEWS_FINAL_ldpc_core)/ldpc_core.def
+VIEWS_DEF_lawsonite_ldpc := $(VIEWS_FINAL_lawsonite_ldpc)/lawsonite_ldpc.def
+VIEWS_WORK  := $(VIEWS)_work
+VIEWS_FAULT := $(VIEWS)_fault
+VIEWS_UPF   := upf/lawsonite_ldpc.upf
 
 # The power sequencer's isolate output is its isolate_q flop in the final netlist
 VIEWS_ISOLATION_PIN := u_power_seq.isolate_q$$_DFF_P_/Q
@@ -76,6 +108,22 @@ $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 	@grep -h "insertion" $(@D)/views_*.log
 	@touch $@
 
+# The same views of the ECO'd top, from its database after the ECO stage
+$(ECO)/abstract.sum: $(ECO)/repair/done FORCE
+	$(call content_stamp,$@,$(ECO)/repair/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(VIEW_SCRIPTS) $(TOOL_FILES))
+
+$(ECO)/abstract/done: $(ECO)/abstract.sum
+	@rm -rf $(@D); mkdir -p $(@D)
+	@echo "views of the ECO'd lawsonite_ldpc"
+	$(call stage_record,$(@D))
+	@for corner in slow typ fast; do \
+	  FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) FLOW_CORNER=$$corner \
+	  FLOW_INPUT=$(ECO)/repair/lawsonite_ldpc.odb \
+	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+	@grep -h "insertion" $(@D)/views_*.log
+	@touch $@
+
 # GATHERING
 # The GDS and netlists come from the finish stage, the abstracts from the
 # routed database. The SPEF is OpenROAD's extraction of the final DEF, as in
@@ -83,7 +131,7 @@ $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 # top. The top's abstract loses the keep-out from its Metal1 to Metal5
 # obstructions.
 define resolve_sdc
-@FLOW_LEVEL=$(1) VIEWS_MODE=$(2) FLOW_INPUT=$(BUILD)/$(1)/final/$(1).def \
+@FLOW_LEVEL=$(1) VIEWS_MODE=$(2) FLOW_INPUT=$(VIEWS_DEF_$(1)) \
 	  VIEWS_LIBS_SLOW="$(call views_libs_slow,$(1))" VIEWS_LIBS_FAST="$(call views_libs_fast,$(1))" \
 	  VIEWS_SPEF_SLOW=$(VIEWS)/$(1)_slow.spef VIEWS_SPEF_FAST=$(VIEWS)/$(1)_fast.spef VIEWS_OUT=$(VIEWS)/$(1).$(2).sdc \
 	  $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/views_sdc.tcl \
@@ -92,39 +140,48 @@ define resolve_sdc
 
 endef
 
-$(VIEWS)/gathered: $(BUILD)/ldpc_core/abstract/done $(BUILD)/lawsonite_ldpc/abstract/done \
-                   $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done \
+define gather_level
+@cp $(VIEWS_FINAL_$(1))/$(1).gds $(VIEWS_FINAL_$(1))/$(1).v $(VIEWS)/
+@cp $(foreach corner,slow typ fast,$(VIEWS_ABSTRACT_$(1))/$(1)_$(corner).lib) $(VIEWS)/
+
+endef
+
+define extract_level
+@FLOW_LEVEL=$(1) FLOW_INPUT=$(VIEWS_DEF_$(1)) FLOW_RESULTS=$(VIEWS_WORK) \
+	  $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/views_spef.tcl \
+	  > $(VIEWS_WORK)/spef_$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/spef_$(1).log; exit 1; }
+@python3 scripts/views_spef.py corners --nominal $(VIEWS_WORK)/$(1)_nominal.spef \
+	  --out-prefix $(VIEWS)/$(1) --scale $(VIEWS_RC_SCALE)
+
+endef
+
+# The IR maps are made apart from the views, so their folder is checked first.
+$(VIEWS)/gathered: $(BUILD)/ldpc_core/abstract/done $(VIEWS_ABSTRACT_lawsonite_ldpc)/done \
+                   $(BUILD)/ldpc_core/finish/done $(VIEWS_FINISHED_lawsonite_ldpc) \
                    $(sort $(SDC_FILES_ldpc_core) $(SDC_FILES_lawsonite_ldpc)) $(VIEWS_UPF) $(VIEWS_GATHER_SCRIPTS)
+	@test -s $(VIEWS_IR_MAPS)/report.txt || { echo "no IR maps in $(VIEWS_IR_MAPS): make those of the release $(VIEWS_RELEASE)" \
+	  "top there, or name their folder with VIEWS_IR_MAPS"; exit 1; }
 	@rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS)/ir_maps $(VIEWS_WORK)
-	@echo "hand-off views in $(VIEWS)"
+	@echo "hand-off views of release $(VIEWS_RELEASE) in $(VIEWS)"
 	$(call stage_record,$(VIEWS))
 
-	@for level in ldpc_core lawsonite_ldpc; do \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(VIEWS)/ || exit 1; \
-	  for corner in slow typ fast; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/ || exit 1; done; \
-	done
-	@cp $(BUILD)/ldpc_core/abstract/ldpc_core.lef $(VIEWS)/
+	$(foreach level,ldpc_core lawsonite_ldpc,$(call gather_level,$(level)))
+	@cp $(VIEWS_ABSTRACT_ldpc_core)/ldpc_core.lef $(VIEWS)/
 	@{ echo "# Written by make views from $(VIEWS_UPF), with the isolation signal named as in the final netlist"; \
 	   sed 's|-isolation_signal u_power_seq/isolate |-isolation_signal {$(VIEWS_ISOLATION_PIN)} |' $(VIEWS_UPF); \
 	 } > $(VIEWS)/lawsonite_ldpc.upf
 	@grep -q -F '$(VIEWS_ISOLATION_PIN)' $(VIEWS)/lawsonite_ldpc.upf
 
-	@python3 scripts/views_lef.py cut --lef $(BUILD)/lawsonite_ldpc/abstract/lawsonite_ldpc.lef \
+	@python3 scripts/views_lef.py cut --lef $(VIEWS_ABSTRACT_lawsonite_ldpc)/lawsonite_ldpc.lef \
 	  --keepout $(VIEWS_KEEPOUT_UM) --out $(VIEWS)/lawsonite_ldpc.lef
 
-	@for level in ldpc_core lawsonite_ldpc; do \
-	  FLOW_LEVEL=$$level FLOW_INPUT=$(BUILD)/$$level/final/$$level.def FLOW_RESULTS=$(VIEWS_WORK) \
-	    $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/views_spef.tcl \
-	    > $(VIEWS_WORK)/spef_$$level.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/spef_$$level.log; exit 1; }; \
-	  python3 scripts/views_spef.py corners --nominal $(VIEWS_WORK)/$${level}_nominal.spef \
-	    --out-prefix $(VIEWS)/$$level --scale $(VIEWS_RC_SCALE) || exit 1; \
-	done
+	$(foreach level,ldpc_core lawsonite_ldpc,$(call extract_level,$(level)))
 	@rm -f $(VIEWS_WORK)/*_nominal.spef
 
 	$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(call resolve_sdc,$(level),$(mode))))
 	@cp $(VIEWS_IR_MAPS)/*.png $(VIEWS_IR_MAPS)/*.voltage.csv $(VIEWS_IR_MAPS)/report.txt $(VIEWS)/ir_maps/ \
-	  || echo "IR maps incomplete in $(VIEWS_IR_MAPS) (make ir-maps writes them)"
+	  || { echo "IR maps incomplete in $(VIEWS_IR_MAPS)"; exit 1; }
 	@touch $@
 
 # READ-BACK
@@ -153,8 +210,7 @@ define liberty_readback
 	    $(STA) -no_init -no_splash -exit scripts/views_liberty.tcl \
 	  && python3 scripts/views_liberty.py --level $(1) --lef $(VIEWS)/$(1).lef \
 	    --lib slow=$(VIEWS)/$(1)_slow.lib typ=$(VIEWS)/$(1)_typ.lib fast=$(VIEWS)/$(1)_fast.lib \
-	    --session-log $(BUILD)/$(1)/abstract/views_slow.log $(BUILD)/$(1)/abstract/views_typ.log \
-	      $(BUILD)/$(1)/abstract/views_fast.log; \
+	    --session-log $(foreach corner,slow typ fast,$(VIEWS_ABSTRACT_$(1))/views_$(corner).log); \
 	  } > $(VIEWS)/readback/liberty_$(1).log 2>&1)
 
 endef
@@ -172,19 +228,19 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	@echo "read-back of the views"
 
 	@$(call readback,gds_lawsonite_ldpc,lawsonite_ldpc.gds,klayout -b -r scripts/views_gds.py \
-	  -rd gds=$(VIEWS)/lawsonite_ldpc.gds -rd die_def=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  -rd gds=$(VIEWS)/lawsonite_ldpc.gds -rd die_def=$(VIEWS_DEF_lawsonite_ldpc) \
 	  -rd top=lawsonite_ldpc -rd block=ldpc_core -rd block_gds=$(VIEWS)/ldpc_core.gds -rd keepout=$(VIEWS_KEEPOUT_UM) \
 	  > $(VIEWS)/readback/gds_lawsonite_ldpc.log 2>&1)
 	@$(call readback,gds_ldpc_core,ldpc_core.gds,klayout -b -r scripts/views_gds.py \
-	  -rd gds=$(VIEWS)/ldpc_core.gds -rd die_def=$(BUILD)/ldpc_core/final/ldpc_core.def -rd top=ldpc_core \
+	  -rd gds=$(VIEWS)/ldpc_core.gds -rd die_def=$(VIEWS_DEF_ldpc_core) -rd top=ldpc_core \
 	  > $(VIEWS)/readback/gds_ldpc_core.log 2>&1)
 
 	@$(call readback,netlist_ldpc_core,ldpc_core.v,VIEWS_LEVEL=ldpc_core VIEWS_NETLISTS=$(VIEWS)/ldpc_core.v \
-	  VIEWS_DEF=$(BUILD)/ldpc_core/final/ldpc_core.def VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
+	  VIEWS_DEF=$(VIEWS_DEF_ldpc_core) VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
 	  $(STA) -no_init -no_splash -exit scripts/views_netlist.tcl > $(VIEWS)/readback/netlist_ldpc_core.log 2>&1)
 	@$(call readback,netlist_lawsonite_ldpc,lawsonite_ldpc.v with ldpc_core.v,VIEWS_LEVEL=lawsonite_ldpc \
 	  VIEWS_NETLISTS="$(VIEWS)/ldpc_core.v $(VIEWS)/lawsonite_ldpc.v" \
-	  VIEWS_DEF=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
+	  VIEWS_DEF=$(VIEWS_DEF_lawsonite_ldpc) VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
 	  $(STA) -no_init -no_splash -exit scripts/views_netlist.tcl > $(VIEWS)/readback/netlist_lawsonite_ldpc.log 2>&1)
 
 	@$(call readback,upf,lawsonite_ldpc.upf,FLOW_LEVEL=lawsonite_ldpc FLOW_INPUT=$(VIEWS)/lawsonite_ldpc.v \
@@ -194,7 +250,7 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	@$(call readback,lef_lawsonite_ldpc,lawsonite_ldpc.lef,python3 scripts/views_lef.py check \
 	  --lef $(VIEWS)/lawsonite_ldpc.lef --level lawsonite_ldpc --netlist $(VIEWS)/lawsonite_ldpc.v \
 	  --supply VDD VDD_DEC VSS --supply-layer TopMetal2 --taps $(VIEWS_TAPS) --keepout $(VIEWS_KEEPOUT_UM) \
-	  --def $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def > $(VIEWS)/readback/lef_lawsonite_ldpc.log 2>&1)
+	  --def $(VIEWS_DEF_lawsonite_ldpc) > $(VIEWS)/readback/lef_lawsonite_ldpc.log 2>&1)
 	@$(call readback,lef_ldpc_core,ldpc_core.lef,python3 scripts/views_lef.py check \
 	  --lef $(VIEWS)/ldpc_core.lef --level ldpc_core --netlist $(VIEWS)/ldpc_core.v \
 	  --supply VDD_DEC VSS --supply-layer TopMetal1 > $(VIEWS)/readback/lef_ldpc_core.log 2>&1)
@@ -204,12 +260,12 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 
 	@$(call readback,signoff_ldpc_core,sign-off run of ldpc_core,python3 scripts/views_signoff.py \
 	  --level ldpc_core --run $(VIEWS_SIGNOFF_ldpc_core) --modes $(VIEWS_MODES_ldpc_core) \
-	  --same build/ldpc_core/final/ldpc_core.def=$(BUILD)/ldpc_core/final/ldpc_core.def \
+	  --same $(VIEWS_RECORDED_ldpc_core)=$(VIEWS_DEF_ldpc_core) \
 	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) --out $(VIEWS)/readback/signoff_ldpc_core.txt \
 	  > $(VIEWS)/readback/signoff_ldpc_core.log 2>&1)
 	@$(call readback,signoff_lawsonite_ldpc,sign-off run of lawsonite_ldpc,python3 scripts/views_signoff.py \
 	  --level lawsonite_ldpc --run $(VIEWS_SIGNOFF_lawsonite_ldpc) --modes $(VIEWS_MODES_lawsonite_ldpc) \
-	  --same build/lawsonite_ldpc/final/lawsonite_ldpc.def=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --same $(VIEWS_RECORDED_lawsonite_ldpc)=$(VIEWS_DEF_lawsonite_ldpc) \
 	    build/ldpc_core/abstract/ldpc_core.lef=$(BUILD)/ldpc_core/abstract/ldpc_core.lef \
 	    build/ldpc_core/abstract/ldpc_core_slow.lib=$(VIEWS)/ldpc_core_slow.lib \
 	    build/ldpc_core/abstract/ldpc_core_fast.lib=$(VIEWS)/ldpc_core_fast.lib \
@@ -218,14 +274,16 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 
 	$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(foreach corner,slow fast,$(call sdc_readback,$(level),$(mode),$(corner)))))
 	@$(call readback,ir_maps,ir_maps/,python3 scripts/views_ir.py --maps $(VIEWS)/ir_maps \
-	  --def ldpc_core=$(BUILD)/ldpc_core/final/ldpc_core.def lawsonite_ldpc=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --def ldpc_core=$(VIEWS_DEF_ldpc_core) lawsonite_ldpc=$(VIEWS_DEF_lawsonite_ldpc) \
 	  --rails VDD VDD_DEC > $(VIEWS)/readback/ir_maps.log 2>&1)
 
-	@{ echo "Hand-off views in $(VIEWS), read back $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	@{ echo "Hand-off views of release $(VIEWS_RELEASE) in $(VIEWS), read back $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	   echo "commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --short)" || echo ' with uncommitted changes')"; \
-	   echo "layout: ldpc_core.def sha256 $$(sha256sum < $(BUILD)/ldpc_core/final/ldpc_core.def | cut -c 1-12)," \
-	     "lawsonite_ldpc.def sha256 $$(sha256sum < $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def | cut -c 1-12)"; \
+	   echo "layout: $(VIEWS_DEF_ldpc_core) sha256 $$(sha256sum < $(VIEWS_DEF_ldpc_core) | cut -c 1-12)"; \
+	   echo "        $(VIEWS_DEF_lawsonite_ldpc) sha256 $$(sha256sum < $(VIEWS_DEF_lawsonite_ldpc) | cut -c 1-12)"; \
+	   echo "abstracts: $(VIEWS_ABSTRACT_ldpc_core) and $(VIEWS_ABSTRACT_lawsonite_ldpc)"; \
 	   echo "sign-off runs: $(VIEWS_SIGNOFF_ldpc_core) and $(VIEWS_SIGNOFF_lawsonite_ldpc)"; \
+	   echo "IR maps: $(VIEWS_IR_MAPS)"; \
 	   echo; \
 	   cat $(VIEWS)/readback/verdicts.txt; \
 	   echo; \
@@ -275,13 +333,12 @@ views-fault: $(VIEWS)/gathered
 	@rm -rf $(VIEWS_FAULT)
 	@mkdir -p $(VIEWS_FAULT)
 	@python3 scripts/views_signoff.py --level lawsonite_ldpc --run $(VIEWS_SIGNOFF_lawsonite_ldpc) \
-	  --modes $(VIEWS_MODES_lawsonite_ldpc) \
-	  --same build/lawsonite_ldpc/final/lawsonite_ldpc.def=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --modes $(VIEWS_MODES_lawsonite_ldpc) --same $(VIEWS_RECORDED_lawsonite_ldpc)=$(VIEWS_DEF_lawsonite_ldpc) \
 	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) --out $(VIEWS_FAULT)/signoff_lawsonite_ldpc.txt \
 	  > $(VIEWS_FAULT)/signoff.log 2>&1 || { echo "the faults need sign-off's figures of this layout"; tail -n 3 $(VIEWS_FAULT)/signoff.log; exit 1; }
 
 	@$(call views_fault,lef_keepout,the abstract before the keep-out cut,reaches into the keep-out,\
-	  python3 scripts/views_lef.py check --lef $(BUILD)/lawsonite_ldpc/abstract/lawsonite_ldpc.lef \
+	  python3 scripts/views_lef.py check --lef $(VIEWS_ABSTRACT_lawsonite_ldpc)/lawsonite_ldpc.lef \
 	  --level lawsonite_ldpc --netlist $(VIEWS)/lawsonite_ldpc.v --supply VDD VDD_DEC VSS --supply-layer TopMetal2 \
 	  --keepout $(VIEWS_KEEPOUT_UM) > $(VIEWS_FAULT)/lef_keepout.log 2>&1)
 
@@ -304,14 +361,14 @@ views-fault: $(VIEWS)/gathered
 
 	@$(call views_fault,gds_top,the block's GDS in place of the top's,top cells are ldpc_core,\
 	  klayout -b -r scripts/views_gds.py -rd gds=$(VIEWS)/ldpc_core.gds \
-	  -rd die_def=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def -rd top=lawsonite_ldpc -rd block=ldpc_core \
+	  -rd die_def=$(VIEWS_DEF_lawsonite_ldpc) -rd top=lawsonite_ldpc -rd block=ldpc_core \
 	  -rd block_gds=$(VIEWS)/ldpc_core.gds -rd keepout=$(VIEWS_KEEPOUT_UM) > $(VIEWS_FAULT)/gds_top.log 2>&1)
 
 	@sed '0,/^ *sg13g2_buf_2 /s//  sg13g2_buf_99 /' $(VIEWS)/lawsonite_ldpc.v > $(VIEWS_FAULT)/lawsonite_ldpc.v
 	@! cmp -s $(VIEWS)/lawsonite_ldpc.v $(VIEWS_FAULT)/lawsonite_ldpc.v
 	@$(call views_fault,netlist_cell,a netlist with a cell that no library holds,does not link,\
 	  VIEWS_LEVEL=lawsonite_ldpc VIEWS_NETLISTS="$(VIEWS)/ldpc_core.v $(VIEWS_FAULT)/lawsonite_ldpc.v" \
-	  VIEWS_DEF=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
+	  VIEWS_DEF=$(VIEWS_DEF_lawsonite_ldpc) VIEWS_LIBS="$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)" \
 	  $(STA) -no_init -no_splash -exit scripts/views_netlist.tcl > $(VIEWS_FAULT)/netlist_cell.log 2>&1)
 
 	@sed 's/-elements {u_core}/-elements {u_decoder}/' $(VIEWS)/lawsonite_ldpc.upf > $(VIEWS_FAULT)/lawsonite_ldpc.upf
@@ -333,7 +390,7 @@ views-fault: $(VIEWS)/gathered
 	@$(call views_fault,signoff_layout,a sign-off run held to the block's DEF,judged another layout,\
 	  python3 scripts/views_signoff.py --level lawsonite_ldpc --run $(VIEWS_SIGNOFF_lawsonite_ldpc) \
 	  --modes $(VIEWS_MODES_lawsonite_ldpc) \
-	  --same build/lawsonite_ldpc/final/lawsonite_ldpc.def=$(BUILD)/ldpc_core/final/ldpc_core.def \
+	  --same $(VIEWS_RECORDED_lawsonite_ldpc)=$(VIEWS_DEF_ldpc_core) \
 	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) --out $(VIEWS_FAULT)/signoff_block_def.txt \
 	  > $(VIEWS_FAULT)/signoff_layout.log 2>&1)
 
@@ -342,6 +399,6 @@ views-fault: $(VIEWS)/gathered
 	@head -c 3000 $(VIEWS)/ir_maps/ldpc_core.VDD_DEC.png > $(VIEWS_FAULT)/ir_maps/ldpc_core.VDD_DEC.png
 	@$(call views_fault,ir_picture,a picture cut short,damaged,\
 	  python3 scripts/views_ir.py --maps $(VIEWS_FAULT)/ir_maps \
-	  --def ldpc_core=$(BUILD)/ldpc_core/final/ldpc_core.def lawsonite_ldpc=$(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --def ldpc_core=$(VIEWS_DEF_ldpc_core) lawsonite_ldpc=$(VIEWS_DEF_lawsonite_ldpc) \
 	  --rails VDD VDD_DEC > $(VIEWS_FAULT)/ir_picture.log 2>&1)
 	@echo "views: every read-back fails on its bad input"
