@@ -196,7 +196,7 @@ foreach {interface ports} $boundary {
     report_checks -through $pins -path_delay $path_delay -group_path_count 3 -endpoint_path_count 1 \
         -sort_by_slack -format full_clock_expanded -fields {capacitance slew fanout} >> $results/${mode}_$corner.rpt
 }
-report_checks -path_delay $path_delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+report_checks -path_delay $path_delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 \
     -format full_clock_expanded -fields {capacitance slew fanout} > $results/${mode}_${corner}_paths.rpt
 
 # VERDICT
