@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-LEVELS = ("ldpc_core", "lawsonite_ldpc")
+LEVELS = ("ldpc_core", "lawsonite_ldpc", "lawsonite_ldpc_eco")
 VERDICT_LINE = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b.*$", re.M)
 REPORT_KEYS = ("name", "verdict", "not_run", "figures", "checks", "inputs")
 CLASS_ORDER = ("function", "logic", "layout", "decks", "timing", "project")
@@ -357,6 +357,15 @@ def sram_timing(log):
         f"clock lead {lead.group(1)} to {lead.group(2)} ns at slow")
 
 
+def clock_balance(log):
+    lines = re.findall(r"^balance (\S+)\s+top clk against block\s+([-+]\d+\.\d+) ns\s+bound ([\d.]+)\s+(pass|FAIL)$",
+                       log, re.M)
+    if sorted(corner for corner, _, _, _ in lines) != ["fast", "slow", "typ"]:
+        return None, "no balance line of each corner in the log"
+    figure = ", ".join(f"{corner} {skew} ns" for corner, skew, _, _ in lines)
+    return all(verdict == "pass" for _, _, _, verdict in lines), f"top clk against block {figure} (bound {lines[0][2]} ns)"
+
+
 OWN_CHECKS = (
     ("scan_shift", "scan-shift", scan_shift),
     ("decoder_off", "decoder-off", decoder_off),
@@ -365,6 +374,13 @@ OWN_CHECKS = (
     ("ir_maps", "ir-maps", ir_maps),
     ("check_layout", "check-layout", check_layout),
     ("sram_timing", "sram-timing", sram_timing),
+    ("clock_balance", "clock-balance", clock_balance),
+    ("eco_scan_shift", "eco-scan-shift", scan_shift),
+    ("eco_decoder_off", "eco-decoder-off", decoder_off),
+    ("eco_bist_netlist", "eco-bist-netlist", bist_netlist),
+    ("eco_flat_timing", "eco-flat-timing", flat_timing),
+    ("eco_clock_balance", "eco-clock-balance", clock_balance),
+    ("eco_ir_maps", "eco-ir-maps", ir_maps),
 )
 
 
