@@ -309,7 +309,9 @@ ER-7).
      - None: the specification asks for a saturating count that only
        aresetn clears, like DROPS. Software reads it more often than it can
        saturate.
-     - bench run ``uncorrected`` (saturation from 0xFFFD, aresetn clears)
+     - saturation bench ``tests/eco/uncorrected_saturation_tb.sv`` (from
+       0xFFFD, the aligned reset clears), bench run ``uncorrected``
+       (aresetn clears)
    * - ER-7
      - FRAMES and UNCORRECTED are separate reads, and FRAMES wraps, so their
        difference is not a snapshot.

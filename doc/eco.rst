@@ -11,18 +11,25 @@ Sources
 -------
 
 The frozen RTL, bench and scripts stay as they are, and ``make`` still builds
-release 1.1 from them. The change is held as patches:
+release 1.1 from them. The change is held as patches, with one bench of its
+own:
 
 * ``eco/ldpc_regfile.patch`` adds ``uncorrected_q`` to ``ldpc_regfile`` and
   sets CAPABILITY to 0x4C4401A3.
 * ``eco/lawsonite_ldpc_tb.patch`` adds the ``uncorrected`` test to the bench
   and the revision field to its register checks.
 * ``eco/design.json`` lists the patched copies for sign-off.
+* ``tests/eco/uncorrected_saturation_tb.sv`` tests the saturation of the
+  patched ``ldpc_regfile`` alone. It deposits 0xFFFD into the counter, which
+  sign-off does not allow in the main bench.
 
 ``make eco-rtl`` copies ``rtl/`` and the bench to ``build/eco`` and applies
-the patches, which must apply without offset or fuzz. ``make eco-synth``
-synthesizes the patched RTL with the flow's script; that netlist is the
-reference of sign-off's equiv check and is never laid out.
+the patches, which must apply without offset or fuzz. ``make eco-bench``
+runs the patched bench and then the saturation bench in Verilator, and
+``make eco-bench-fault`` plants two faults in the counter that these must
+catch. ``make eco-synth`` synthesizes the patched RTL with the flow's script;
+that netlist is the reference of sign-off's equiv check and is never laid
+out.
 
 Logic
 -----

@@ -12,19 +12,18 @@
    localparam int LIMIT_RESET   = 10;
    localparam int TIMEOUT_RESET = 4096;
  
-@@ -836,10 +838,27 @@
+@@ -836,10 +838,26 @@
      end
    endtask
  
-+  // UNCORRECTED from the reference status of each expected frame, counted from the queue index and
-+  // value of its last aresetn or deposit
++  // UNCORRECTED from the reference status of each expected frame, counted from the queue index of
++  // the last aresetn
 +  int          uncorrected_from = 0;
-+  int          uncorrected_start = 0;
 +
 +  function automatic int uncorrected_model(input int end_index);
 +    int         count;
 +    logic [4:0] status;
-+    count = uncorrected_start;
++    count = 0;
 +    for (int i = uncorrected_from; i < end_index; i++) begin
 +      status = frame_status(queue_case[i], queue_frame[i]);
 +      if (!status[4]) count++;
@@ -40,7 +39,7 @@
    endtask
  
    // STATUS from the bench's own account: bits 0 to 2 live, the rest held in the register file
-@@ -873,6 +892,7 @@
+@@ -873,6 +891,7 @@
      expect_reg(REG_CONTROL, LIMIT_RESET, 32'hFFFF_FFFF, {why, ": CONTROL"});
      expect_reg(REG_FRAMES, 0, 32'hFFFF_FFFF, {why, ": FRAMES"});
      expect_reg(REG_DROPS, 0, 32'hFFFF_FFFF, {why, ": DROPS"});
@@ -48,7 +47,7 @@
      expect_reg(REG_PD_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, {why, ": PD_TIMEOUT"});
      expect_reg(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, {why, ": IRQ_STATUS"});
      expect_reg(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, {why, ": IRQ_ENABLE"});
-@@ -897,14 +917,16 @@
+@@ -897,14 +916,16 @@
      axi_write(REG_DROPS, 32'h0055_0055);
      axi_write(REG_STATUS, 32'hFFFF_FFFF);
      axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
@@ -67,16 +66,15 @@
      expect_reg(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads 0");
      axi_write(12'h017, 32'h0000_0321);
      expect_reg(12'h016, 32'h0000_0321, 32'hFFFF_FFFF, "address bits 1:0 are ignored");
-@@ -1171,6 +1193,8 @@
+@@ -1171,6 +1192,7 @@
    task automatic after_aresetn();
      note_irq_enable(5'h0);
      frames_base = frames_counted;
 +    uncorrected_from = queue_head;
-+    uncorrected_start = 0;
      length_drops = 0;
      power_drops = 0;
      last_result = 5'h0;
-@@ -1780,6 +1804,242 @@
+@@ -1780,6 +1802,204 @@
      check_idle_status("end of stall run");
    endtask
  
@@ -276,50 +274,12 @@
 +    wait_idle(1000);
 +    check_counters("after aresetn");
 +    check_idle_status("after aresetn");
-+
-+    // saturation. The counter is deposited just below 0xFFFF, because reaching it from the ports
-+    // takes 65,533 failed frames, over 60 million clk cycles even at limit 1.
-+    write_limit(1);
-+    wait_idle(1000);
-+    @(negedge clk);
-+    dut.u_regfile.uncorrected_q = 16'hFFFD;
-+    uncorrected_from = queue_head;
-+    uncorrected_start = 32'hFFFD;
-+    check_counters("deposited near the top");
-+    for (int i = 0; i < 4; i++) begin
-+      send_expected(NOISE_L1, i % 2);
-+      wait_outputs(decode_cycles(1), "failed frame near the top");
-+      wait_idle(1000);
-+      check_counters($sformatf("failed frame %0d near the top", i));
-+    end
-+    send_expected(CLEAN, 0);
-+    wait_outputs(decode_cycles(1), "converging frame at the top");
-+    wait_idle(1000);
-+    check_counters("converging frame at the top");
-+    check_idle_status("saturated");
-+
-+    // aresetn clears the saturated counter
-+    #(period_ns * 0.6);
-+    aresetn = 1'b0;
-+    after_aresetn();
-+    repeat (4) aclk_tick();
-+    @(negedge clk);
-+    aresetn = 1'b1;
-+    axi_read(REG_UNCORRECTED, value);
-+    if (value !== 32'h0) fail($sformatf("UNCORRECTED read %08h after aresetn from saturation, expected 0", value));
-+    expect_reg(REG_CAPABILITY, CAPABILITY_VALUE, 32'hFFFF_FFFF, "CAPABILITY at the end");
-+    write_limit(1);
-+    send_expected(NOISE_L1, 0);
-+    wait_outputs(decode_cycles(1), "failed frame after the clear");
-+    wait_idle(1000);
-+    check_counters("end of uncorrected run");
-+    check_idle_status("end of uncorrected run");
 +  endtask
 +
    // MAIN
    longint watchdog_cycles = 0;
  
-@@ -1794,6 +2054,7 @@
+@@ -1794,6 +2014,7 @@
        "framing":      watchdog_cycles = 40000;
        "bist":         watchdog_cycles = 200000;
        "stall":        watchdog_cycles = 40000;
@@ -327,7 +287,7 @@
        default:        fatal($sformatf("unknown test %0s", test_name));
      endcase
      for (int c = 0; c < CASES; c++) load_case(c);
-@@ -1813,6 +2074,7 @@
+@@ -1813,6 +2034,7 @@
        "framing":      run_framing();
        "bist":         run_bist();
        "stall":        run_stall();

@@ -40,15 +40,23 @@ eco-rtl: $(ECO)/copies.done
 # PATCHED BENCH
 # Every test of eco/design.json, uncorrected included, on the patched RTL. The
 # design file names the copies under build/eco and is rewritten for $(ECO).
+# The saturation bench then runs on the patched register file alone, because
+# it deposits the counter and sign-off's bench may not reach inside the design.
 eco-bench: $(ECO)/copies.done
 	@sed 's|"build/eco/|"$(ECO)/|' $(ECO_DESIGN) > $(ECO)/design.json
-	@scripts/eco_bench.sh -d $(ECO)/design.json -b $(ECO)/bench
+	@status=0; \
+	  scripts/eco_bench.sh -d $(ECO)/design.json -b $(ECO)/bench || status=1; \
+	  scripts/eco_unit.sh -r $(ECO)/rtl -b $(ECO)/unit || status=1; \
+	  exit $$status
 
 # NEGATIVE CONTROL
-# Each fault goes into a freshly patched copy of the RTL, and the uncorrected
-# test must end in BENCH FAIL on it. A build error or a missing result fails
-# the target as well as a pass does.
+# Each fault goes into a freshly patched copy of the RTL. The uncorrected test
+# of the main bench must end in BENCH FAIL on each fault of ECO_FAULTS_BENCH,
+# and the saturation bench on each of ECO_FAULTS_UNIT. A build error or a
+# missing result fails the target as well as a pass does.
 ECO_FAULTS           := converged saturation
+ECO_FAULTS_BENCH     := converged
+ECO_FAULTS_UNIT      := converged saturation
 ECO_FAULT_converged  := s/!converged_q && (uncorrected_q/(uncorrected_q/
 ECO_FAULT_saturation := s/ && (uncorrected_q != 16'hFFFF))/)/
 
@@ -63,8 +71,11 @@ eco-bench-fault: $(ECO)/copies.done
 	  ! cmp -s $(ECO)/fault/$(fault)/rtl/ldpc_regfile.v $(ECO)/rtl/ldpc_regfile.v || \
 	  { echo "fault $(fault) was not planted"; exit 1; };)
 	@for fault in $(ECO_FAULTS); do \
+	  echo "fault $$fault:"; diff $(ECO)/rtl/ldpc_regfile.v $(ECO)/fault/$$fault/rtl/ldpc_regfile.v | sed -n 's/^[<>]/  &/p'; \
+	done
+	@for fault in $(ECO_FAULTS_BENCH); do \
 	  folder=$(ECO)/fault/$$fault; \
-	  echo "fault $$fault:"; diff $(ECO)/rtl/ldpc_regfile.v $$folder/rtl/ldpc_regfile.v | sed -n 's/^[<>]/  &/p'; \
+	  echo "fault $$fault, main bench:"; \
 	  sed -e 's|"build/eco/rtl|"'$$folder'/rtl|' -e 's|"build/eco/|"$(ECO)/|' $(ECO_DESIGN) > $$folder/design.json; \
 	  if scripts/eco_bench.sh -d $$folder/design.json -b $$folder/bench uncorrected; then \
 	    echo "fault $$fault: the uncorrected test passed on it"; exit 1; \
@@ -72,6 +83,15 @@ eco-bench-fault: $(ECO)/copies.done
 	  grep -q '^BENCH FAIL' $$folder/bench/uncorrected.log || { echo "fault $$fault: the uncorrected test did not run"; exit 1; }; \
 	  grep -m 3 '^ERROR' $$folder/bench/uncorrected.log | sed 's/^/  /'; \
 	done
-	@echo "ECO bench: the uncorrected test fails on each planted fault ($(ECO_FAULTS))"
+	@for fault in $(ECO_FAULTS_UNIT); do \
+	  folder=$(ECO)/fault/$$fault; \
+	  echo "fault $$fault, saturation bench:"; \
+	  if scripts/eco_unit.sh -r $$folder/rtl -b $$folder/unit; then \
+	    echo "fault $$fault: the saturation bench passed on it"; exit 1; \
+	  fi; \
+	  grep -q '^BENCH FAIL' $$folder/unit/saturation.log || { echo "fault $$fault: the saturation bench did not run"; exit 1; }; \
+	  grep -m 3 '^ERROR' $$folder/unit/saturation.log | sed 's/^/  /'; \
+	done
+	@echo "ECO bench: the uncorrected test fails on $(ECO_FAULTS_BENCH) and the saturation bench on $(ECO_FAULTS_UNIT)"
 
 FORCE:
