@@ -123,3 +123,11 @@ eco-scan-shift-fault: eco-finish
 	else \
 	  echo "scan shift: the released chain report fails on the ECO'd netlist, as it must"; \
 	fi
+
+# A picture of the region of the added cells, drawn from the DEFs
+$(ECO)/image/eco_cells.png: $(ECO)/finish/done scripts/eco_picture.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_picture.py --def $(ECO)/final/lawsonite_ldpc.def \
+	  --start $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def --lef $(CELL_LEF) $(CORE_LEF) --out $@
+
+eco-image: $(ECO)/image/eco_cells.png
