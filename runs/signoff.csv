@@ -4,21 +4,21 @@ lawsonite_ldpc,bench_cycles,43750
 lawsonite_ldpc,bench_iteration_cycles,700
 lawsonite_ldpc,bench_workload_end_ns,350052
 lawsonite_ldpc,bench_workload_start_ns,58414
-lawsonite_ldpc,cell_area_um2,29790.6
+lawsonite_ldpc,cell_area_um2,29291.7
 lawsonite_ldpc,core_area_um2,5.55607e+06
 lawsonite_ldpc,die_area_um2,5.58224e+06
 lawsonite_ldpc,die_aspect_ratio,1.60093
 lawsonite_ldpc,excepted_endpoints,54
 lawsonite_ldpc,exceptions,12
-lawsonite_ldpc,hold_slack_ns,0.079562
+lawsonite_ldpc,hold_slack_ns,0.141819
 lawsonite_ldpc,iteration_cycles_over_budget,-80
 lawsonite_ldpc,max_delays_ns,3
 lawsonite_ldpc,period_ns,6.666
-lawsonite_ldpc,power_mw,270.443
-lawsonite_ldpc,setup_slack_ns,0.655082
+lawsonite_ldpc,power_mw,270.41
+lawsonite_ldpc,setup_slack_ns,0.900611
 lawsonite_ldpc,synth_cells,1241
 lawsonite_ldpc,timed_endpoints,2073
-lawsonite_ldpc,wire_length_um,97534.1
+lawsonite_ldpc,wire_length_um,96032.8
 ldpc_core,bench_check_units,3
 ldpc_core,bench_cycles,43750
 ldpc_core,bench_iteration_cycles,700
@@ -36,3 +36,23 @@ ldpc_core,setup_slack_ns,0.14593
 ldpc_core,synth_cells,98476
 ldpc_core,timed_endpoints,63990
 ldpc_core,wire_length_um,6.34823e+06
+lawsonite_ldpc_eco,bench_check_units,3
+lawsonite_ldpc_eco,bench_cycles,43750
+lawsonite_ldpc_eco,bench_iteration_cycles,700
+lawsonite_ldpc_eco,bench_workload_end_ns,350092
+lawsonite_ldpc_eco,bench_workload_start_ns,58454
+lawsonite_ldpc_eco,cell_area_um2,31296.6
+lawsonite_ldpc_eco,core_area_um2,5.55607e+06
+lawsonite_ldpc_eco,die_area_um2,5.58224e+06
+lawsonite_ldpc_eco,die_aspect_ratio,1.60093
+lawsonite_ldpc_eco,excepted_endpoints,58
+lawsonite_ldpc_eco,exceptions,12
+lawsonite_ldpc_eco,hold_slack_ns,0.12692
+lawsonite_ldpc_eco,iteration_cycles_over_budget,-80
+lawsonite_ldpc_eco,max_delays_ns,3
+lawsonite_ldpc_eco,period_ns,6.666
+lawsonite_ldpc_eco,power_mw,270.483
+lawsonite_ldpc_eco,setup_slack_ns,0.901482
+lawsonite_ldpc_eco,synth_cells,1343
+lawsonite_ldpc_eco,timed_endpoints,2171
+lawsonite_ldpc_eco,wire_length_um,109378
