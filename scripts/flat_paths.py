@@ -62,10 +62,15 @@ def main():
     parser.add_argument("--top", required=True, help="top sign-off sta.tsv at the same corner")
     parser.add_argument("--delay", choices=["max", "min"], required=True)
     parser.add_argument("--count", type=int, default=5, help="worst paths over all groups")
+    parser.add_argument("--ends", choices=["all", "top", "ldpc_core"], default="all",
+                        help="only paths that end at this level")
     args = parser.parse_args()
 
     try:
-        paths = sorted(flat_paths(args.flat), key=lambda path: path[2])[:args.count]
+        paths = sorted(flat_paths(args.flat), key=lambda path: path[2])
+        if args.ends != "all":
+            paths = [path for path in paths if path[1].startswith("u_core/") == (args.ends == "ldpc_core")]
+        paths = paths[:args.count]
         core = level_slacks(args.core, args.delay)
         top = level_slacks(args.top, args.delay)
     except (OSError, ValueError) as error:
