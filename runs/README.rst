@@ -26,13 +26,19 @@ r08    87f35c8     ldpc_core       sign-off       +0.489   0.000    +0.100  0   
 r08    fe9a5c8     lawsonite_ldpc  sign-off       +0.655   0.000    +0.080  0         0    1,913, 0.030 mm2    r08-outline-and-closure
 r09    66451ef     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r09-release
 r09    66451ef     lawsonite_ldpc  sign-off       +0.655   0.000    +0.080  0         0    1,913, 0.030 mm2    r09-release
+r10    143e4b0     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r10-release-1.1
+r10    143e4b0     lawsonite_ldpc  sign-off       +0.901   0.000    +0.142  0         0    1,824, 0.029 mm2    r10-release-1.1
+r11    a186428     top, ECO        sign-off       +0.901   0.000    +0.127  0         0    1,931, 0.031 mm2    r11-uncorrected-eco
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
-The r07, r08 and r09 rows are sign-off's own slacks (setup at slow, hold at
+The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and
 the top SIGNOFF OPEN. r07 ran on the layout of r06, r08 on the 1.6:1 outline.
-runs/signoff.csv holds the figures of the r08 runs, as ``signoff run
---record`` wrote them.
+
+r10 is release 1.1: the same ldpc_core, the top's clock tree balanced
+against the block's mean register. r11 is the ECO configuration of release
+1.2, the top of r10 with 107 cells added. Both ran whole with ``--record``,
+and runs/signoff.csv now holds their figures.
 
 r09 is release 1.0, ``make signoff RELEASE=1`` from a clean checkout of
 66451ef with an empty build folder. It rebuilt the r08 layout with every flow
