@@ -86,37 +86,37 @@ own drop up to the taps is outside these figures.
      - 0.4%
      - 4.8 mV
      - 0.5%
-     - 0.10% (r08)
-     - 0.15% (r09)
+     - 0.10% (r12)
+     - 0.15% (r12)
    * - top VDD_DEC, taps to block pins
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.83%, block on one node (r08)
-     - 0.49%, block-feed mesh (r09)
+     - 0.83%, block on one node (r12)
+     - 0.49%, block-feed mesh (r12)
    * - top VSS
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.81%, block on one node (r08)
-     - 0.49%, block-feed mesh (r09)
+     - 0.81%, block on one node (r12)
+     - 0.49%, block-feed mesh (r12)
    * - top VDD, always-on
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.06% (r08)
-     - 0.21% (r09)
+     - 0.06% (r12)
+     - 0.21% (r12)
    * - VDD_DEC over both levels
      - 1.6%
      - 19.2 mV
      - 2.0%
      - 0.93%, the sum (r08)
-     - 0.64% (r09)
+     - 0.64% (r12)
 
 The sign-off column is the grid analysis of ``signoff run``. The IR maps
 (``make ir-maps``) feed the top's VDD_DEC and VSS straps with ldpc_core's own
 pin currents, because the sign-off analysis of the top puts the block's whole
-current on one node (see `Status at release 1.0`_). Peak power at typ on the workload is
+current on one node (see `IR drop`_ in the specification). Peak power at typ on the workload is
 268.9 mW for ldpc_core on VDD_DEC and 1.5 mW for the always-on logic on VDD
 (r08; the top's run counts 270.4 mW in all).
 
@@ -710,75 +710,63 @@ sign-off of both levels: 24 of 24 read-backs pass, and each of the ten
 stand-alone SDC files agrees with sign-off within 1.3 ps (r09).
 
 
-Status at release 1.0
-=====================
+Status at releases 1.1 and 1.2
+==============================
 
-The release layout is r08 (2026-12-21), the first on the 1.6:1 outline. Its
-die is 2989.44 x 1867.32 um, 5,582,257 um2 and 1.601:1, and both levels
-together fill 63.3% of the core less the keep-out. ldpc_core has 112,812
-cells and 17 SRAMs, the top 1,913 cells. r09 is ``make signoff RELEASE=1``
-from a clean checkout with an empty build folder, which rebuilt the same
-layout, ran sign-off whole under the release bars and then every own check.
+Release 1.1 is the layout of r10: ldpc_core as in release 1.0, and the top
+with its clock tree balanced against the block's mean register. Release 1.2
+is the top of 1.1 with UNCORRECTED added by a functional ECO (doc/eco.rst,
+r11). r12 is ``make signoff RELEASE=1`` from a clean checkout of 555c819 with
+an empty build folder: it rebuilt both levels and the ECO'd top, ran sign-off
+whole under the release bars on all three, every own check on both tops, and
+``make views`` for each release.
 
-.. list-table:: Results
+.. list-table:: Results under the release bars (r12)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - figure
-     - r07 sign-off
-     - r08 flow (ECO stage)
-     - r08 sign-off
-   * - ldpc_core setup, slow (func)
+     - ldpc_core
+     - top, 1.1
+     - top, 1.2
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, slow
      - +0.488 ns
-     - +0.295 ns
-     - +0.489 ns
-   * - ldpc_core hold, fast
-     - +0.113 ns
-     - +0.074 ns
+     - +0.901 ns
+     - +0.901 ns
+   * - hold, fast
      - +0.100 ns
-   * - top setup, slow (func)
-     - +0.576 ns
-     - +0.654 ns
-     - +0.655 ns
-   * - top hold, fast
-     - +0.072 ns
-     - +0.054 ns
-     - +0.080 ns
-   * - DRC markers, LVS
-     - 0, match
+     - +0.142 ns
+     - +0.127 ns
+   * - power, workload
+     - 268.9 mW
+     - 270.4 mW
+     - 270.5 mW
+   * - IR at peak, sign-off
+     - 0.10%, 0.10%
+     - 0.06%, 0.83%, 0.81%
+     - 0.06%, 0.83%, 0.81%
+   * - flat timing, own
      -
-     - 0, match at both levels
-   * - verdict, ldpc_core
-     - SIGNOFF PASS
-     -
-     - SIGNOFF PASS
-   * - verdict, top
-     - SIGNOFF OPEN (ir, goals)
-     -
-     - SIGNOFF OPEN (ir)
-
-The flow figures are the ECO stage's, timed on the layout tool's parasitics,
-and are not sign-off figures. Under the release bars (r09) the verdicts are
-SIGNOFF PASS for ldpc_core and SIGNOFF FAIL for the top, whose only failing
-check is ir (the two tool rows).
+     - setup +0.559, hold +0.074 ns
+     - setup +0.559, hold +0.074 ns
 
 What is not signed off
 ----------------------
 
-* The top's IR drop on VDD_DEC and VSS (rows ir:drop/VDD_DEC and ir:drop/VSS
-  of signoff/pending) is open as a tool row. Sign-off's grid analysis draws
-  all of ldpc_core's current at one node in the block's centre and reads
-  0.83% and 0.81% against 0.4% (r08). Our block-feed mesh, which draws the
-  block's current pin by pin from the block's own grid analysis, stands in
-  (see `IR drop`_). The top is therefore not signed off, and under the
-  release bars its verdict is SIGNOFF FAIL for these two rows alone.
 * The SRAM clock pins lead their registers by 0.40 to 0.50 ns at slow and
-  0.17 to 0.27 ns at fast (r08), not the planned 0.6 ns (row
+  0.17 to 0.27 ns at fast (r08, again in r12), not the planned 0.6 ns (row
   sram_clock_lead). Setup and hold at the macro pins pass at both corners
-  (hold into the SRAMs +0.176 ns at slow and +0.095 ns at fast,
-  ``make sram-timing``, r08), with 707 of the 4,848 SRAM inputs driven by
-  hold delay cells. The row stays open as a departure from the plan.
+  (hold into the SRAMs +0.095 ns at fast, ``make sram-timing``), with 707 of
+  the 4,848 SRAM inputs driven by hold delay cells. The row stays open as a
+  departure from the plan.
 * Twelve mutants of sign-off's draw survive its bench (listed in
-  runs/r08-outline-and-closure.rst). Eight need a faulty memory cell, which
-  the top-level bench cannot plant, and the unit bench catches them. Four are
-  equivalent.
+  runs/r08-outline-and-closure.rst), and the same six at the ECO'd top. Eight
+  need a faulty memory cell, which the top-level bench cannot plant, and the
+  unit bench catches them. Four are equivalent.
+* The top's sign-off IR still draws ldpc_core's current at one node; its
+  figures pass the top's share of 1.2%, and the hand-off IR maps are the
+  block-feed mesh's.

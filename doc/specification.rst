@@ -753,15 +753,13 @@ current leaves them at 59 VDD_DEC and 58 VSS pins spread over the block's
 2.9 mm width, so the figure overstates the top's drop. Sign-off still judges
 this figure, so the top's share must hold it, and 1.2% leaves 0.37 points.
 The maps' own grid analysis with the block on one node reads 1.37% on VDD_DEC
-at 1.25 times peak (r09), which is 1.10% at peak.
+at 1.25 times peak (r09 and r12), which is 1.10% at peak.
 
 The block-feed mesh of the IR maps draws the current at each pin where the
 block's own sign-off grid analysis takes it off the pin (ir/VDD_DEC.current.csv
 and ir/VSS.current.csv in ldpc_core's sign-off folder). The pin currents at
-peak, from r09's folder of ldpc_core (its files equal r08's), were read by
-the ir-maps run of release 1.1, which is ``make ir-maps`` with
-IR_SIGNOFF_ldpc_core and IR_SIGNOFF_lawsonite_ldpc set to r09's sign-off
-folders:
+peak, from ldpc_core's sign-off folder of the release run r12 (equal to
+r09's), were read by that run's IR maps:
 
 ===============================  ========================  ========================
 pins (x in ldpc_core)            VDD_DEC                   VSS
@@ -776,7 +774,7 @@ all pins                         59 pins, 224.113 mA       58 pins, 224.113 mA
 Both sums equal the block's 268.9 mW at 1.2 V. The 0.05 mA pin is a 133 um
 stub at x = 624.8 um. On these currents the top reads 0.49% at 1.25 times
 peak on both rails (5.91 mV on VDD_DEC, 5.90 mV on VSS), which is 0.39% at
-peak (r09).
+peak, on the tops of both release 1.1 and release 1.2 (r12).
 
 The two levels together stay within the limit on either model of the top:
 
@@ -785,7 +783,7 @@ sum                                ldpc_core  top              both levels  limi
 =================================  =========  ===============  ===========  =====
 VDD_DEC at peak, sign-off (r08)    0.10%      0.83%, one node  0.93%        1.6%
 VSS at peak, sign-off (r08)        0.10%      0.81%, one node  0.91%        1.6%
-VDD_DEC at 1.25 x peak, own (r09)  0.15%      0.49%, mesh      0.64%        2.0%
+VDD_DEC at 1.25 x peak, own (r12)  0.15%      0.49%, mesh      0.64%        2.0%
 =================================  =========  ===============  ===========  =====
 
 The IR maps do not solve ldpc_core's VSS grid, so VSS over both levels at
