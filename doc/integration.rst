@@ -704,10 +704,12 @@ and power analysis.
   isolation does. That the clamps hold every output of u_core low is covered
   by the decoder-off netlist simulation (``make decoder-off``).
 
-The release views were gathered by ``make views`` from the r08 layout,
-rebuilt from a clean checkout in r09, and read back against that run's
-sign-off of both levels: 24 of 24 read-backs pass, and each of the ten
-stand-alone SDC files agrees with sign-off within 1.3 ps (r09).
+``make views`` gathers the views of release 1.2 from the ECO'd top in
+build/views, and ``make views VIEWS_RELEASE=1.1`` those of release 1.1 in
+build/views_1.1; ldpc_core's are the same in both. In the release run r12,
+rebuilt from a clean checkout, each set was read back against that run's
+sign-off: 24 of 24 read-backs pass for each release, and the stand-alone SDC
+files agree with sign-off within 0.1 ps (1.2) and 1.1 ps (1.1).
 
 
 Status at releases 1.1 and 1.2

@@ -29,6 +29,9 @@ r09    66451ef     lawsonite_ldpc  sign-off       +0.655   0.000    +0.080  0   
 r10    143e4b0     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r10-release-1.1
 r10    143e4b0     lawsonite_ldpc  sign-off       +0.901   0.000    +0.142  0         0    1,824, 0.029 mm2    r10-release-1.1
 r11    a186428     top, ECO        sign-off       +0.901   0.000    +0.127  0         0    1,931, 0.031 mm2    r11-uncorrected-eco
+r12    555c819     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r12-release-1.1-1.2
+r12    555c819     lawsonite_ldpc  sign-off       +0.901   0.000    +0.142  0         0    1,824, 0.029 mm2    r12-release-1.1-1.2
+r12    555c819     top, ECO        sign-off       +0.901   0.000    +0.127  0         0    1,931, 0.031 mm2    r12-release-1.1-1.2
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
@@ -38,7 +41,10 @@ the top SIGNOFF OPEN. r07 ran on the layout of r06, r08 on the 1.6:1 outline.
 r10 is release 1.1: the same ldpc_core, the top's clock tree balanced
 against the block's mean register. r11 is the ECO configuration of release
 1.2, the top of r10 with 107 cells added. Both ran whole with ``--record``,
-and runs/signoff.csv now holds their figures.
+and runs/signoff.csv now holds their figures. r12 is releases 1.1 and 1.2,
+``make signoff RELEASE=1`` from a clean checkout of 555c819 with an empty
+build folder: all three SIGNOFF PASS under the release bars, every own check
+PASS.
 
 r09 is release 1.0, ``make signoff RELEASE=1`` from a clean checkout of
 66451ef with an empty build folder. It rebuilt the r08 layout with every flow
