@@ -98,4 +98,6 @@ Not run or open
 * DR-13 (sram_clock_lead) is the only row on signoff/pending, and it is not
   under any failing check.
 * CI ran on clean clones with an empty HOME at a186428 (28 of 28 steps,
-  1,066 s, beside the r10 and r11 sign-off runs) and again at e30ac85.
+  1,066 s, beside the r10 and r11 sign-off runs) and again at e30ac85, alone
+  (28 of 28 steps, 847 s; the two RTL sign-offs and the patched benches side
+  by side took 376 s of it).
