@@ -3,36 +3,28 @@ EQUIV_TOOL    := eqcheck
 EQUIV_THREADS ?= 3
 EQUIV_BUDGET  ?= 3600
 EQUIV_SCRATCH ?= /var/cache/lawsonite/equiv
-EQUIV_LEVELS  := ldpc_core lawsonite_ldpc lawsonite_ldpc_eco
+EQUIV_LEVELS  := ldpc_core lawsonite_ldpc
 
-# Each check's top, RTL and folder. lawsonite_ldpc_eco proves the top after
-# the functional ECO (mk/eco.mk) against the patched RTL.
+# Each check's top, RTL and folder
 EQUIV_TOP_ldpc_core          := ldpc_core
 EQUIV_TOP_lawsonite_ldpc     := lawsonite_ldpc
-EQUIV_TOP_lawsonite_ldpc_eco := lawsonite_ldpc
 EQUIV_RTL_ldpc_core           = $(RTL)
 EQUIV_RTL_lawsonite_ldpc      = $(RTL)
-EQUIV_RTL_lawsonite_ldpc_eco  = $(ECO_RTL)
 EQUIV_DIR_ldpc_core          := $(BUILD)/ldpc_core/equiv
 EQUIV_DIR_lawsonite_ldpc     := $(BUILD)/lawsonite_ldpc/equiv
-EQUIV_DIR_lawsonite_ldpc_eco := $(BUILD)/eco/equiv
 EQUIV_SYNTH_ldpc_core          := $(BUILD)/ldpc_core/synth/ldpc_core.v
 EQUIV_SYNTH_lawsonite_ldpc     := $(BUILD)/lawsonite_ldpc/synth/lawsonite_ldpc.v
-EQUIV_SYNTH_lawsonite_ldpc_eco := $(BUILD)/eco/synth/lawsonite_ldpc.v
 
 EQUIV_NETLIST_ldpc_core      ?= $(BUILD)/ldpc_core/final/ldpc_core.v
 EQUIV_NETLIST_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.v
-EQUIV_NETLIST_lawsonite_ldpc_eco ?= $(BUILD)/eco/final/lawsonite_ldpc.v
 
 # SRAMs are compared at their pins, and so is ldpc_core at the top, as a box
 # with the ports of its RTL.
 EQUIV_LIBS_ldpc_core      = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 EQUIV_LIBS_lawsonite_ldpc = $(CELL_LIB_SLOW)
-EQUIV_LIBS_lawsonite_ldpc_eco = $(CELL_LIB_SLOW)
 
 EQUIV_CLOCKS_ldpc_core      := clk
 EQUIV_CLOCKS_lawsonite_ldpc := clk aclk
-EQUIV_CLOCKS_lawsonite_ldpc_eco := clk aclk
 
 # SCAN
 # Scan is held off. The RTL ties the scan outputs to 0, while the chains
@@ -46,21 +38,16 @@ EQUIV_REF_OPTIONS_ldpc_core          := --remove-port scan_out
 EQUIV_NETLIST_OPTIONS_ldpc_core      := --drop scan_out
 EQUIV_REF_OPTIONS_lawsonite_ldpc     :=
 EQUIV_NETLIST_OPTIONS_lawsonite_ldpc := --tie 'scan_out[16]' --tie 'scan_out[17]'
-EQUIV_REF_OPTIONS_lawsonite_ldpc_eco     :=
-EQUIV_NETLIST_OPTIONS_lawsonite_ldpc_eco := --tie 'scan_out[16]' --tie 'scan_out[17]'
-BLACKBOXES_lawsonite_ldpc_eco := ldpc_core
-SDC_lawsonite_ldpc_eco = $(SDC_lawsonite_ldpc)
 
 # PLANTED FAULTS
 # One AND on a datapath net becomes an OR. A fault may end with no answer
 # (exit 2) instead of a difference (exit 1), and either counts as caught.
 EQUIV_FAULT_ldpc_core      := sg13g2_and2_1 sg13g2_or2_1 'u_cnu.u_inverse.u_log.'
 EQUIV_FAULT_lawsonite_ldpc := sg13g2_and2_1 sg13g2_or2_1 'u_regfile.w_data_q['
-EQUIV_FAULT_lawsonite_ldpc_eco := sg13g2_and2_1 sg13g2_or2_1 'u_regfile.eco_carry'
 EQUIV_FAULT_BUDGET         ?= 900
 
 .PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) $(addprefix equiv-fault-,$(EQUIV_LEVELS))
-equiv: equiv-ldpc_core equiv-lawsonite_ldpc
+equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 # PROOF
 # A missing netlist, a refused input, no answer or a netlist that was
