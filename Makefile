@@ -295,8 +295,7 @@ clean:
 
 FORCE:
 include mk/checks.mk
+include mk/unit.mk
 include mk/balance.mk
-include mk/eco_rtl.mk
-include mk/eco.mk
 include tools/equiv.mk
 include mk/signoff.mk

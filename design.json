@@ -81,7 +81,8 @@
       "+test=power",
       "+test=framing",
       "+test=bist",
-      "+test=stall"
+      "+test=stall",
+      "+test=uncorrected"
     ],
     "timescale": "1ns/1ps"
   },

@@ -229,6 +229,12 @@ Results are recorded in runs/.
 Release 1.2 ECO review
 ----------------------
 
+The targets and files named in this table are those of release 1.2, which
+commit 7a73afd holds. Release 1.3 folds the change into the sources, so the
+uncorrected test runs in the bench of every RTL and netlist run, and the
+saturation bench runs as a unit bench (``tests/unit/top/saturation.sh``, with
+its negative control ``make unit-saturation-fault``).
+
 The ECO that adds UNCORRECTED (doc/eco.rst) was reviewed by a reviewer with no
 part in the change, who had the specification's requirements, the interface
 document, the ECO plan, the patches, the script and the ECO'd netlist of the

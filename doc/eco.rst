@@ -7,6 +7,9 @@ as a functional ECO. The top's netlist is frozen, so the new logic is built
 from new cells on the released routed database, joined to the existing nets
 by query. ldpc_core is not touched, and no start cell moves or is removed.
 
+The scripts, patches and configuration of this ECO are kept at commit
+7a73afd, since they left the main line in release 1.3.
+
 Sources
 -------
 

@@ -27,9 +27,8 @@ signoff: signoff-runs signoff-checks signoff-summary
 
 # SIGN-OFF RUNS
 # A block run that ends in PASS, OPEN or FAIL has written its report, so the
-# tops can run. ERROR or no verdict at all leaves them unjudged. The released
-# top (1.1) and the ECO'd top (1.2) both stand on ldpc_core's run.
-signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done $(ECO)/synth/done $(ECO)/finish/done
+# top can run. ERROR or no verdict at all leaves it unjudged.
+signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@echo "sign-off of ldpc_core"
@@ -39,12 +38,6 @@ signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done
 	  $(call run_step,lawsonite_ldpc,signoff run signoff/lawsonite_ldpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
 	else \
 	  $(call skip_step,lawsonite_ldpc,the sign-off of ldpc_core gave no verdict); \
-	fi
-	@echo "sign-off of the ECO'd top (release 1.2)"
-	@if grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/ldpc_core.log; then \
-	  $(call run_step,lawsonite_ldpc_eco,signoff run signoff/lawsonite_ldpc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
-	else \
-	  $(call skip_step,lawsonite_ldpc_eco,the sign-off of ldpc_core gave no verdict); \
 	fi
 
 # OWN CHECKS
@@ -64,16 +57,6 @@ signoff-checks:
 	@$(call run_step,check_layout,$(SIGNOFF_MAKE) check-layout)
 	@$(call run_step,sram_timing,$(SIGNOFF_MAKE) sram-timing)
 	@$(call run_step,clock_balance,$(SIGNOFF_MAKE) clock-balance)
-	@$(call run_step,eco_scan_shift,$(SIGNOFF_MAKE) eco-scan-shift)
-	@$(call run_step,eco_decoder_off,$(SIGNOFF_MAKE) eco-decoder-off)
-	@$(call run_step,eco_bist_netlist,$(SIGNOFF_MAKE) eco-bist-netlist)
-	@$(call run_step,eco_flat_timing,$(SIGNOFF_MAKE) eco-flat-timing)
-	@$(call run_step,eco_clock_balance,$(SIGNOFF_MAKE) eco-clock-balance)
-	@if test -f $(SIGNOFF_STEPS)/lawsonite_ldpc_eco.rc; then \
-	  $(call run_step,eco_ir_maps,$(SIGNOFF_MAKE) eco-ir-maps); \
-	else \
-	  $(call skip_step,eco_ir_maps,the ECO configuration's sign-off did not run in this sequence); \
-	fi
 
 # SUMMARY
 signoff-summary:

@@ -3,9 +3,7 @@
 # parasitics of both levels, the chip's constraints for each mode, the power
 # intent and the IR maps. Every view is then read back by another program than
 # the one that wrote it, and readback.txt holds the verdicts.
-# VIEWS_RELEASE picks the top: 1.2 is the functional ECO of mk/eco.mk, 1.1 the
-# released layout. ldpc_core is the same in both.
-VIEWS_RELEASE ?= 1.2
+VIEWS_RELEASE := 1.3
 VIEWS_THREADS ?= 4
 STA           ?= sta
 OPENROAD      ?= openroad
@@ -14,30 +12,16 @@ OPENROAD      ?= openroad
 ROUTED_DB_ldpc_core      ?= $(BUILD)/ldpc_core/route/ldpc_core.odb
 ROUTED_DB_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb
 
-# mk/eco.mk comes later in the Makefile, so its folder is set here as well
-ECO ?= $(BUILD)/eco
-
-# RELEASES
+# LEVELS
 # Each level's final files, its abstract folder and the name of its DEF in
 # sign-off's record. The sign-off runs, the top's power sources and the IR
-# maps follow the release as well. A run copied elsewhere before the next one
-# empties its folder can be named here.
-VIEWS_FINAL_ldpc_core    := $(BUILD)/ldpc_core/final
-VIEWS_ABSTRACT_ldpc_core := $(BUILD)/ldpc_core/abstract
-VIEWS_RECORDED_ldpc_core := build/ldpc_core/final/ldpc_core.def
-VIEWS_SIGNOFF_ldpc_core  ?= $(BUILD)/signoff/ldpc_core
-
-ifeq ($(VIEWS_RELEASE),1.2)
+# maps are those of the same layout. A run copied elsewhere before the next
+# one empties its folder can be named here.
 VIEWS                         := $(BUILD)/views
-VIEWS_FINAL_lawsonite_ldpc    := $(ECO)/final
-VIEWS_ABSTRACT_lawsonite_ldpc := $(ECO)/abstract
-VIEWS_FINISHED_lawsonite_ldpc := $(ECO)/finish/done
-VIEWS_RECORDED_lawsonite_ldpc := build/eco/final/lawsonite_ldpc.def
-VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc_eco
-VIEWS_TAPS                    ?= signoff/lawsonite_ldpc_eco.toml
-VIEWS_IR_MAPS                 ?= $(ECO)/checks/ir_maps
-else ifeq ($(VIEWS_RELEASE),1.1)
-VIEWS                         := $(BUILD)/views_1.1
+VIEWS_FINAL_ldpc_core         := $(BUILD)/ldpc_core/final
+VIEWS_ABSTRACT_ldpc_core      := $(BUILD)/ldpc_core/abstract
+VIEWS_RECORDED_ldpc_core      := build/ldpc_core/final/ldpc_core.def
+VIEWS_SIGNOFF_ldpc_core       ?= $(BUILD)/signoff/ldpc_core
 VIEWS_FINAL_lawsonite_ldpc    := $(BUILD)/lawsonite_ldpc/final
 VIEWS_ABSTRACT_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/abstract
 VIEWS_FINISHED_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/finish/done
@@ -45,9 +29,6 @@ VIEWS_RECORDED_lawsonite_ldpc := build/lawsonite_ldpc/final/lawsonite_ldpc.def
 VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc
 VIEWS_TAPS                    ?= signoff/lawsonite_ldpc.toml
 VIEWS_IR_MAPS                 ?= $(BUILD)/checks/ir_maps
-else
-$(error VIEWS_RELEASE is 1.1 or 1.2, not '$(VIEWS_RELEASE)')
-endif
 
 VIEWS_DEF_ldpc_core      := $(VIEWS_FINAL_ldpc_core)/ldpc_core.def
 VIEWS_DEF_lawsonite_ldpc := $(VIEWS_FINAL_lawsonite_ldpc)/lawsonite_ldpc.def
@@ -103,22 +84,6 @@ $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 	@for corner in slow typ fast; do \
 	  FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) FLOW_CORNER=$$corner \
 	  FLOW_INPUT=$(ROUTED_DB_lawsonite_ldpc) \
-	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
-	done
-	@grep -h "insertion" $(@D)/views_*.log
-	@touch $@
-
-# The same views of the ECO'd top, from its database after the ECO stage
-$(ECO)/abstract.sum: $(ECO)/repair/done FORCE
-	$(call content_stamp,$@,$(ECO)/repair/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(VIEW_SCRIPTS) $(TOOL_FILES))
-
-$(ECO)/abstract/done: $(ECO)/abstract.sum
-	@rm -rf $(@D); mkdir -p $(@D)
-	@echo "views of the ECO'd lawsonite_ldpc"
-	$(call stage_record,$(@D))
-	@for corner in slow typ fast; do \
-	  FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) FLOW_CORNER=$$corner \
-	  FLOW_INPUT=$(ECO)/repair/lawsonite_ldpc.odb \
 	  $(call pnr_run,flow/common/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 	@grep -h "insertion" $(@D)/views_*.log

@@ -14,6 +14,9 @@ not touched. The whole sign-off of the ECO configuration ran with
 signoff/lawsonite_ldpc_eco.toml -j 6 --record``), with ldpc_core's r08 folder
 for the levels check; its layout and views are those of r10.
 
+The scripts, patches and configuration of this ECO are kept at commit
+7a73afd, since they left the main line in release 1.3.
+
 Added cells
 -----------
 

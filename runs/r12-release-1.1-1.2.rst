@@ -14,6 +14,9 @@ for the own checks. The views of both releases took 9 more. The record check
 compared each run with runs/signoff.csv of r10 and r11 and passed (19, 22 and
 22 items).
 
+The scripts, patches and configuration of the release 1.2 ECO are kept at
+commit 7a73afd, since they left the main line in release 1.3.
+
 Sign-off under the release bars
 -------------------------------
 

@@ -90,18 +90,16 @@ open_step() {
 step model python3 model/test_model.py
 step cases bash -c 'python3 model/gen_cases.py --out build/ci/cases && for f in build/ci/cases/*; do cmp "$f" "tests/cases/${f##*/}" || exit 1; done'
 step unit_top bash tests/unit/top/run.sh
+step unit_saturation bash tests/unit/top/saturation.sh build/unit/saturation
+step unit_saturation_fault make unit-saturation-fault
 step unit_cnu bash tests/unit/cnu/run.sh build/unit/cnu
 step unit_vn bash tests/unit/vn/run.sh build/unit/vn
 step unit_core bash tests/unit/core/run.sh build/unit/core
 
-# SIGN-OFF ON THE RTL, AND THE PATCHED BENCH OF RELEASE 1.2
-# The patched copies are made first; then the four run side by side, each on
-# part of the machine.
-step eco_rtl make eco-rtl
+# SIGN-OFF ON THE RTL
+# The two run side by side, each on part of the machine.
 async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
 async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
-async_step eco_bench make eco-bench
-async_step eco_bench_fault make eco-bench-fault
 wait_steps
 
 # FLOW AT FULL SIZE
@@ -111,13 +109,6 @@ step check_layout make check-layout
 open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/eco/summary.rpt
 step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
-
-# RELEASE 1.2: THE FUNCTIONAL ECO ON THE RELEASED TOP
-step eco_layout make eco-layout THREADS="$JOBS"
-step eco_equiv make equiv-fault-lawsonite_ldpc_eco
-step eco_frozen signoff_step signoff/lawsonite_ldpc_eco.toml --only frozen -j "$JOBS" --out build/signoff/ci_eco_frozen
-step eco_scan_shift make eco-scan-shift
-step eco_scan_shift_fault make eco-scan-shift-fault
 
 # OWN CHECKS ON THE ROUTED NETLISTS
 step scan_shift make scan-shift

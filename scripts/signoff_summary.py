@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-LEVELS = ("ldpc_core", "lawsonite_ldpc", "lawsonite_ldpc_eco")
+LEVELS = ("ldpc_core", "lawsonite_ldpc")
 VERDICT_LINE = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b.*$", re.M)
 REPORT_KEYS = ("name", "verdict", "not_run", "figures", "checks", "inputs")
 CLASS_ORDER = ("function", "logic", "layout", "decks", "timing", "project")
@@ -375,12 +375,6 @@ OWN_CHECKS = (
     ("check_layout", "check-layout", check_layout),
     ("sram_timing", "sram-timing", sram_timing),
     ("clock_balance", "clock-balance", clock_balance),
-    ("eco_scan_shift", "eco-scan-shift", scan_shift),
-    ("eco_decoder_off", "eco-decoder-off", decoder_off),
-    ("eco_bist_netlist", "eco-bist-netlist", bist_netlist),
-    ("eco_flat_timing", "eco-flat-timing", flat_timing),
-    ("eco_clock_balance", "eco-clock-balance", clock_balance),
-    ("eco_ir_maps", "eco-ir-maps", ir_maps),
 )
 
 

@@ -13,7 +13,7 @@ while getopts "s:b:" option; do
   esac
 done
 shift $((OPTIND - 1))
-tests=${*:-workload converge backpressure resets power framing bist stall}
+tests=${*:-workload converge backpressure resets power framing bist stall uncorrected}
 mkdir -p "$build"
 
 # SOURCES

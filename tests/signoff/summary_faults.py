@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-LEVELS = ("ldpc_core", "lawsonite_ldpc", "lawsonite_ldpc_eco")
+LEVELS = ("ldpc_core", "lawsonite_ldpc")
 SUMMARY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "signoff_summary.py")
 
 

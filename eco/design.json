@@ -1,115 +1,0 @@
-{
-  "top": "lawsonite_ldpc",
-  "files": [
-    "build/eco/rtl/ldpc_sram_1p_256x48.v",
-    "build/eco/rtl/ldpc_sram_1p_256x64.v",
-    "build/eco/rtl/ldpc_sram_2p_256x32.v",
-    "build/eco/rtl/ldpc_cnu_permute.v",
-    "build/eco/rtl/ldpc_cnu_hadamard.v",
-    "build/eco/rtl/ldpc_cnu_transform.v",
-    "build/eco/rtl/ldpc_cnu_product.v",
-    "build/eco/rtl/ldpc_cnu_inverse.v",
-    "build/eco/rtl/ldpc_cnu_log.v",
-    "build/eco/rtl/ldpc_cnu_control.v",
-    "build/eco/rtl/ldpc_pp_memory.v",
-    "build/eco/rtl/ldpc_cnu.v",
-    "build/eco/rtl/ldpc_edge_bank.v",
-    "build/eco/rtl/ldpc_vn_address.v",
-    "build/eco/rtl/ldpc_vn_lane.v",
-    "build/eco/rtl/ldpc_vn_decisions.v",
-    "build/eco/rtl/ldpc_channel_reader.v",
-    "build/eco/rtl/ldpc_shuffle.v",
-    "build/eco/rtl/ldpc_syndrome.v",
-    "build/eco/rtl/ldpc_variable_nodes.v",
-    "build/eco/rtl/ldpc_output_buffer.v",
-    "build/eco/rtl/ldpc_input_buffer.v",
-    "build/eco/rtl/ldpc_seq_event.v",
-    "build/eco/rtl/ldpc_sequencer.v",
-    "build/eco/rtl/ldpc_mbist.v",
-    "build/eco/rtl/ldpc_core.v",
-    "build/eco/rtl/ldpc_sync.v",
-    "build/eco/rtl/ldpc_reset_sync.v",
-    "build/eco/rtl/ldpc_event_pulse.v",
-    "build/eco/rtl/ldpc_clamp.v",
-    "build/eco/rtl/ldpc_clock_gate.v",
-    "build/eco/rtl/ldpc_power_seq.v",
-    "build/eco/rtl/ldpc_regfile.v",
-    "build/eco/rtl/lawsonite_ldpc.v"
-  ],
-  "inc": [
-    "build/eco/rtl"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
-    },
-    {
-      "port": "aclk",
-      "period_ns": 13.332,
-      "target_ns": 13.332
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "aresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lawsonite_ldpc_tb",
-    "files": [
-      "build/eco/tb/lawsonite_ldpc_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=converge",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=power",
-      "+test=framing",
-      "+test=bist",
-      "+test=stall",
-      "+test=uncorrected"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/ldpc_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "ldpc_core"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/lawsonite_ldpc.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "iteration_cycles_over_budget",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "doc/specification.rst",
-      "doc/interface.rst"
-    ]
-  }
-}
