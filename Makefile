@@ -296,6 +296,7 @@ clean:
 FORCE:
 include mk/checks.mk
 include mk/unit.mk
+include mk/power.mk
 include mk/balance.mk
 include tools/equiv.mk
 include mk/signoff.mk
