@@ -11,6 +11,7 @@
     "rtl/ldpc_cnu_inverse.v",
     "rtl/ldpc_cnu_log.v",
     "rtl/ldpc_cnu_control.v",
+    "rtl/ldpc_clock_gate.v",
     "rtl/ldpc_pp_memory.v",
     "rtl/ldpc_cnu.v",
     "rtl/ldpc_edge_bank.v",
@@ -50,7 +51,6 @@
       "rtl/ldpc_reset_sync.v",
       "rtl/ldpc_event_pulse.v",
       "rtl/ldpc_clamp.v",
-      "rtl/ldpc_clock_gate.v",
       "rtl/ldpc_power_seq.v",
       "rtl/ldpc_regfile.v",
       "rtl/lawsonite_ldpc.v",

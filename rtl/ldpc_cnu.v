@@ -21,7 +21,8 @@ module ldpc_cnu #(
     input  wire        bist_cmp,
     input  wire [63:0] bist_expect,
     input  wire        bist_clear,
-    output wire        bist_fail
+    output wire        bist_fail,
+    input  wire        scan_en
 );
 
     wire         pp_en;
@@ -36,6 +37,10 @@ module ldpc_cnu #(
     wire [127:0] running;               // F(i+1) forward, B(i-1) backward
     wire [191:0] running_digits;        // radix-4 digits of running, or of ONE at the first slot
     wire [127:0] output_product;        // R(i)
+    wire         sweep_enable;
+    wire         output_enable;
+    wire         sweep_clk;
+    wire         output_clk;
 
     // CONTROL
     ldpc_cnu_control #(
@@ -55,12 +60,30 @@ module ldpc_cnu #(
         .transform_exponent (transform_exponent),
         .load_one           (load_one),
         .running_one        (running_one),
-        .output_exponent    (output_exponent)
+        .output_exponent    (output_exponent),
+        .sweep_enable       (sweep_enable),
+        .output_enable      (output_enable)
+    );
+
+    // CLOCK GATES
+    // Open in scan shift, so that every chain shifts through the gated stages.
+    ldpc_clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (sweep_enable),
+        .test_enable (scan_en),
+        .gclk        (sweep_clk)
+    );
+
+    ldpc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_enable),
+        .test_enable (scan_en),
+        .gclk        (output_clk)
     );
 
     // EDGE TRANSFORM
     ldpc_cnu_transform u_transform (
-        .clk       (clk),
+        .clk       (sweep_clk),
         .message   (bank_rd_data),
         .exponent  (transform_exponent),
         .transform (transform)
@@ -70,7 +93,7 @@ module ldpc_cnu #(
     // The running product serves F in the forward sweep and B in the backward sweep.
     // B(i) is read by both multipliers before T(i) enters it, so no edge gets its own message back.
     ldpc_cnu_product u_running (
-        .clk            (clk),
+        .clk            (sweep_clk),
         .left           (transform),
         .right_digits   (running_digits),
         .result_one     (load_one),
@@ -80,7 +103,7 @@ module ldpc_cnu #(
     );
 
     ldpc_cnu_product u_output (
-        .clk            (clk),
+        .clk            (output_clk),
         .left           (pp_rdata),
         .right_digits   (running_digits),
         .result_one     (1'b0),
@@ -91,7 +114,7 @@ module ldpc_cnu #(
 
     // OUTPUT CONVERSION
     ldpc_cnu_inverse u_inverse (
-        .clk      (clk),
+        .clk      (output_clk),
         .product  (output_product),
         .exponent (output_exponent),
         .message  (bank_wr_data)

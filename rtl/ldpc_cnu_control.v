@@ -16,7 +16,9 @@ module ldpc_cnu_control #(
     output reg  [3:0] transform_exponent, // log of h^-1 at the transform permute
     output reg        load_one,          // running product loads ONE for the memory
     output reg        running_one,       // running operand loads ONE
-    output reg  [3:0] output_exponent    // log of h at the output permute
+    output reg  [3:0] output_exponent,   // log of h at the output permute
+    output wire       sweep_enable,      // clock of the transform and running product
+    output wire       output_enable      // clock of the output product and inverse
 );
 
     `include "ldpc_code.vh"
@@ -95,6 +97,14 @@ module ldpc_cnu_control #(
     wire       busy = issue_forward | issue_backward | gap_active | (|valid_backward) | bank_wr_en;
     wire       last_forward = (pair == LAST_CHECK_PAIR) & (slot == 2'd2) & odd;
     wire       last_backward = (pair == LAST_CHECK_PAIR) & (slot == 2'd0) & odd;
+
+    // CLOCK ENABLES
+    // The datapath stages have no valid bits of their own. An edge's stages load only while its tag is in
+    // valid_forward or valid_backward, so the transform and running product run from the first issue to the last
+    // tag, and the output product and inverse, which only the backward sweep writes back, while a backward tag is
+    // in flight.
+    assign sweep_enable = issue_forward | issue_backward | gap_active | (|valid_forward) | (|valid_backward);
+    assign output_enable = issue_backward | (|valid_backward);
 
     always @(*) begin
         next_issue_forward = issue_forward;

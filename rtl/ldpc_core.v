@@ -211,7 +211,8 @@ module ldpc_core (
         .bank2_wr_data (vn_wr_data[287:192]),
         .dec_wr_en     (dec_wr_en),
         .dec_wr_index  (dec_wr_index),
-        .dec_wr_value  (dec_wr_value)
+        .dec_wr_value  (dec_wr_value),
+        .scan_en       (scan_en)
     );
 
     // CHECK NODES AND EDGE BANKS
@@ -241,7 +242,8 @@ module ldpc_core (
                 .bist_cmp     (bist_cmp),
                 .bist_expect  (bist_expect),
                 .bist_clear   (bist_clear),
-                .bist_fail    (unit_fails[4+u])
+                .bist_fail    (unit_fails[4+u]),
+                .scan_en      (scan_en)
             );
 
             // BANK OWNER
@@ -306,7 +308,8 @@ module ldpc_core (
         .out_ready    (out_ready),
         .out_data     (out_data),
         .out_last     (out_last),
-        .out_status   (out_status)
+        .out_status   (out_status),
+        .scan_en      (scan_en)
     );
 
     // MEMORY BIST

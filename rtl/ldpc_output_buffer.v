@@ -14,7 +14,8 @@ module ldpc_output_buffer (
     input  wire        out_ready,
     output wire [47:0] out_data,
     output wire        out_last,
-    output wire [4:0]  out_status
+    output wire [4:0]  out_status,
+    input  wire        scan_en
 );
 
     reg [719:0] decision_q;
@@ -25,11 +26,34 @@ module ldpc_output_buffer (
     reg         last_q;
     reg         dropped_q;
 
+    // CLOCK GATES
+    // Each register group loads only on its own enable, so its clock runs only then. The serializer's gate opens
+    // for a whole frame rather than for each beat, because out_ready arrives too late in the cycle for the gate.
+    // The gates are open in scan shift.
+    wire decision_clk;
+    wire serial_clk;
+    wire take;
+    wire beat;
+
+    ldpc_clock_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (dec_wr_en),
+        .test_enable (scan_en),
+        .gclk        (decision_clk)
+    );
+
+    ldpc_clock_gate u_serial_gate (
+        .clk         (clk),
+        .enable      (take | full_q),
+        .test_enable (scan_en),
+        .gclk        (serial_clk)
+    );
+
     // DECISION REGISTER
     genvar n;
     generate
         for (n = 0; n < 180; n = n + 1) begin : g_symbol
-            always @(posedge clk) begin
+            always @(posedge decision_clk) begin
                 if (dec_wr_en && (dec_wr_index == n)) begin
                     decision_q[4*n+3:4*n] <= dec_wr_value;
                 end
@@ -41,8 +65,8 @@ module ldpc_output_buffer (
     // A copy is taken only into an empty serializer, so a frame being sent
     // is never overwritten. A flush wins over a copy in the same cycle, and
     // only a frame already in the serializer counts as dropped.
-    wire take = copy & !full_q & !flush;
-    wire beat = full_q & out_ready;
+    assign take = copy & !full_q & !flush;
+    assign beat = full_q & out_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,7 +95,7 @@ module ldpc_output_buffer (
     end
 
     // SERIALIZER DATA
-    always @(posedge clk) begin
+    always @(posedge serial_clk) begin
         if (take) begin
             serial_q <= decision_q;
             status_q <= copy_status;

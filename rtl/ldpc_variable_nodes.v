@@ -29,7 +29,8 @@ module ldpc_variable_nodes (
     output wire [95:0] bank2_wr_data,
     output wire        dec_wr_en,
     output wire [7:0]  dec_wr_index,
-    output wire [3:0]  dec_wr_value
+    output wire [3:0]  dec_wr_value,
+    input  wire        scan_en
 );
 
     // PHASE TIMING
@@ -77,6 +78,28 @@ module ldpc_variable_nodes (
         end
     end
 
+    // CLOCK GATES
+    // The lanes, the shuffle and the syndrome work only from the start pulse to done. Every value that they hold
+    // afterwards is loaded again in the next phase before it is used, and the syndrome's zero flag keeps its
+    // final value while its clock is stopped. The gates are open in scan shift.
+    wire phase_enable = start | busy_q | done_q;
+    wire shuffle_clk;
+    wire syndrome_clk;
+
+    ldpc_clock_gate u_shuffle_gate (
+        .clk         (clk),
+        .enable      (phase_enable),
+        .test_enable (scan_en),
+        .gclk        (shuffle_clk)
+    );
+
+    ldpc_clock_gate u_syndrome_gate (
+        .clk         (clk),
+        .enable      (phase_enable),
+        .test_enable (scan_en),
+        .gclk        (syndrome_clk)
+    );
+
     wire read_start  = busy_q && (count_q == READ_START);
     wire write_start = busy_q && (count_q == WRITE_START);
     wire deciding    = busy_q && (count_q >= DECIDE_FROM) && (count_q <= DECIDE_TO);
@@ -107,8 +130,17 @@ module ldpc_variable_nodes (
     genvar l;
     generate
         for (l = 0; l < 3; l = l + 1) begin : g_lane
+            wire lane_clk;
+
+            ldpc_clock_gate u_lane_gate (
+                .clk         (clk),
+                .enable      (phase_enable),
+                .test_enable (scan_en),
+                .gclk        (lane_clk)
+            );
+
             ldpc_vn_lane #(.LANE(l)) u_lane (
-                .clk            (clk),
+                .clk            (lane_clk),
                 .rst_n          (rst_n),
                 .read_start     (read_start),
                 .write_start    (write_start),
@@ -135,7 +167,7 @@ module ldpc_variable_nodes (
     wire [287:0] bank_wr_data;
 
     ldpc_shuffle u_shuffle (
-        .clk                 (clk),
+        .clk                 (shuffle_clk),
         .rst_n               (rst_n),
         .parity              (phase_q[0]),
         .first               (first_q),
@@ -172,7 +204,7 @@ module ldpc_variable_nodes (
 
     // SYNDROME
     ldpc_syndrome u_syndrome (
-        .clk       (clk),
+        .clk       (syndrome_clk),
         .rst_n     (rst_n),
         .clear     (start),
         .update    (update),

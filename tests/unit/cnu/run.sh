@@ -33,6 +33,7 @@ for unit in 0 1 2; do
             -DFUNCTIONAL -I"$root/rtl" -GUNIT="$unit" -GPHASES="$phases" ${SIM_FLAGS:-} \
             --top-module tb_ldpc_cnu --Mdir "$work/obj" -o tb \
             "$here/tb_ldpc_cnu.sv" "$root"/rtl/ldpc_cnu*.v "$root/rtl/ldpc_pp_memory.v" \
+            "$root/rtl/ldpc_clock_gate.v" "$root/tests/unit/common/clock_gate_cell.v" \
             "$root/rtl/ldpc_sram_1p_256x64.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
             "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/build.log" 2>&1; then
         tail -20 "$work/build.log"

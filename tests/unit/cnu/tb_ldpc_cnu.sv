@@ -57,7 +57,8 @@ module tb_ldpc_cnu;
         .bist_cmp     (bist_cmp),
         .bist_expect  (bist_expect),
         .bist_clear   (bist_clear),
-        .bist_fail    (bist_fail)
+        .bist_fail    (bist_fail),
+        .scan_en      (1'b0)
     );
 
     // BANK MODEL, READ LATENCY 2

@@ -30,6 +30,9 @@ $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
+# The clock gates run on a behavioural model of the kit's gate cell
+gate_model=$root/tests/unit/common/clock_gate_cell.v
+
 # Builds testbench $1 (top module $2) from $3 and the files after it into $build/$1.
 build_bench() {
     local name=$1
@@ -42,12 +45,12 @@ build_bench() {
         verilator)
             verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
                 --timescale 1ns/1ps -I"$rtl" -y "$rtl" --top-module "$top" --Mdir "$work/obj" -o bench \
-                "$@" $macros > "$work/build.log" 2>&1
+                "$@" $macros "$gate_model" > "$work/build.log" 2>&1
             ;;
         icarus)
             mkdir -p "$work/obj"
             iverilog -g2012 -DFUNCTIONAL -I"$rtl" -y "$rtl" -Y .v -s "$top" -o "$work/obj/bench.vvp" \
-                "$@" $macros > "$work/build.log" 2>&1
+                "$@" $macros "$gate_model" > "$work/build.log" 2>&1
             ;;
         *)
             echo "unknown simulator $simulator" > "$work/build.log"

@@ -14,8 +14,11 @@ failed=0
 rm -rf "$build"
 mkdir -p "$build"
 
+# The clock gates run on a behavioural model of the kit's gate cell
+gate_sources=("$rtl/ldpc_clock_gate.v" "$root/tests/unit/common/clock_gate_cell.v")
+
 vn_sources=("$rtl/ldpc_variable_nodes.v" "$rtl"/ldpc_vn_*.v "$rtl/ldpc_shuffle.v"
-            "$rtl/ldpc_channel_reader.v" "$rtl/ldpc_syndrome.v")
+            "$rtl/ldpc_channel_reader.v" "$rtl/ldpc_syndrome.v" "${gate_sources[@]}")
 
 # Adds the counts of a simulation's RESULT line, or one failure without it.
 collect() {
@@ -74,7 +77,8 @@ else
 fi
 
 # OUTPUT BUFFER
-if build_verilator output_buffer tb_output_buffer "$here/tb_output_buffer.sv" "$rtl/ldpc_output_buffer.v"; then
+if build_verilator output_buffer tb_output_buffer "$here/tb_output_buffer.sv" "$rtl/ldpc_output_buffer.v" \
+        "${gate_sources[@]}"; then
     "$build/output_buffer/tb" > "$build/output_buffer.log" 2>&1
     collect output_buffer "$build/output_buffer.log"
 fi

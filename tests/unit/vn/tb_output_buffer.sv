@@ -36,7 +36,8 @@ module tb_output_buffer;
         .out_ready    (out_ready),
         .out_data     (out_data),
         .out_last     (out_last),
-        .out_status   (out_status)
+        .out_status   (out_status),
+        .scan_en      (1'b0)
     );
 
     integer errors = 0;

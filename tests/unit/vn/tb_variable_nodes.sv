@@ -58,7 +58,8 @@ module tb_variable_nodes;
         .bank2_wr_data (bank_wr_data[2]),
         .dec_wr_en     (dec_wr_en),
         .dec_wr_index  (dec_wr_index),
-        .dec_wr_value  (dec_wr_value)
+        .dec_wr_value  (dec_wr_value),
+        .scan_en       (1'b0)
     );
 
     // MEMORY MODELS
