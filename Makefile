@@ -72,7 +72,7 @@ ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/r
                      flow/common/timing_report.tcl flow/common/clock_report.tcl flow/common/summary.tcl
 
 # Scripts that only the top's stages source
-LEVEL_SCRIPTS_ldpc_core      :=
+LEVEL_SCRIPTS_ldpc_core      := flow/ldpc_core/sram_lead.tcl
 LEVEL_SCRIPTS_lawsonite_ldpc := flow/common/port_margin.tcl
 CORE_INSERTION := $(CORE_ABSTRACT)/ldpc_core_slow.insertion $(CORE_ABSTRACT)/ldpc_core_fast.insertion
 export CORE_INSERTION_SLOW := $(CORE_ABSTRACT)/ldpc_core_slow.insertion

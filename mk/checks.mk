@@ -253,26 +253,47 @@ ir-maps-fault-current:
 # SRAM TIMING
 # Setup and hold at the SRAM pins, the SRAMs' clock lead over their registers
 # and the delay cells at their inputs, on ldpc_core's final netlist, one corner
-# a session. The negative control adds 2 ns of uncertainty, which must fail.
-SRAM_ARGS = SRAM_NETLIST=$(NETLIST_ldpc_core) SRAM_SPEF=$(SPEF_ldpc_core_slow)
+# a session with that corner's parasitics. The lead windows and the limit on
+# delayed inputs are in flow/ldpc_core/sram_lead.tcl, which the clock tree
+# stage builds to. Both corners are reported before the verdict. The negative
+# controls add 2 ns of uncertainty, which must fail on slack, and raise every
+# least lead by 1 ns, which must leave all 17 SRAMs short.
+SRAM_ARGS = SRAM_NETLIST=$(NETLIST_ldpc_core)
 
-.PHONY: sram-timing sram-timing-fault
+.PHONY: sram-timing sram-timing-fault sram-timing-fault-lead
 sram-timing:
 	@mkdir -p $(CHECKS)/sram_timing
-	@for corner in slow fast; do \
-	  $(SRAM_ARGS) SRAM_CORNER=$$corner SRAM_RESULTS=$(CHECKS)/sram_timing \
+	@status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=$(SPEF_ldpc_core_slow);; *) spef=$(SPEF_ldpc_core_fast);; esac; \
+	  $(SRAM_ARGS) SRAM_SPEF=$$spef SRAM_CORNER=$$corner SRAM_RESULTS=$(CHECKS)/sram_timing \
 	    $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
-	    > $(CHECKS)/sram_timing/$$corner.log 2>&1 \
-	    || { tail -n 20 $(CHECKS)/sram_timing/$$corner.log; exit 1; }; \
+	    > $(CHECKS)/sram_timing/$$corner.log 2>&1 || status=1; \
+	  grep -q '^SRAM TIMING' $(CHECKS)/sram_timing/$$corner.log \
+	    || { tail -n 20 $(CHECKS)/sram_timing/$$corner.log; status=1; continue; }; \
 	  cat $(CHECKS)/sram_timing/sram_timing_$$corner.txt; \
-	done
+	done; \
+	exit $$status
 
-sram-timing-fault:
+sram-timing-fault: sram-timing-fault-lead
 	@mkdir -p $(CHECKS)/sram_timing_fault
-	@! $(SRAM_ARGS) SRAM_CORNER=slow SRAM_RESULTS=$(CHECKS)/sram_timing_fault SRAM_EXTRA_UNCERTAINTY=2.0 \
-	  $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
+	@! $(SRAM_ARGS) SRAM_SPEF=$(SPEF_ldpc_core_slow) SRAM_CORNER=slow SRAM_RESULTS=$(CHECKS)/sram_timing_fault \
+	  SRAM_EXTRA_UNCERTAINTY=2.0 $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
 	  > $(CHECKS)/sram_timing_fault/slow.log 2>&1 \
 	  || { echo "2 ns of extra uncertainty passed the SRAM timing"; exit 1; }
-	@grep -q 'SRAM TIMING FAIL' $(CHECKS)/sram_timing_fault/slow.log \
-	  || { echo "the SRAM timing failed for another reason"; tail -n 20 $(CHECKS)/sram_timing_fault/slow.log; exit 1; }
-	@echo "SRAM timing: 2 ns of extra uncertainty fails"
+	@grep -q '^failed on .*slack' $(CHECKS)/sram_timing_fault/slow.log \
+	  && grep -q '^SRAM TIMING FAIL' $(CHECKS)/sram_timing_fault/slow.log \
+	  || { echo "the SRAM timing failed for another reason than slack"; tail -n 20 $(CHECKS)/sram_timing_fault/slow.log; exit 1; }
+	@echo "SRAM timing: 2 ns of extra uncertainty fails on slack"
+
+sram-timing-fault-lead:
+	@mkdir -p $(CHECKS)/sram_timing_fault_lead
+	@! $(SRAM_ARGS) SRAM_SPEF=$(SPEF_ldpc_core_slow) SRAM_CORNER=slow SRAM_RESULTS=$(CHECKS)/sram_timing_fault_lead \
+	  SRAM_LEAD_RAISE=1.0 $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
+	  > $(CHECKS)/sram_timing_fault_lead/slow.log 2>&1 \
+	  || { echo "least leads raised by 1 ns passed the SRAM timing"; exit 1; }
+	@test "$$(grep -c '^lead .* short$$' $(CHECKS)/sram_timing_fault_lead/slow.log)" -eq 17 \
+	  && grep -q '^failed on .*lead of 17 SRAMs' $(CHECKS)/sram_timing_fault_lead/slow.log \
+	  && grep -q '^SRAM TIMING FAIL' $(CHECKS)/sram_timing_fault_lead/slow.log \
+	  || { echo "least leads raised by 1 ns did not leave every SRAM short"; tail -n 30 $(CHECKS)/sram_timing_fault_lead/slow.log; exit 1; }
+	@echo "SRAM timing: least leads raised by 1 ns leave all 17 SRAMs short"

@@ -19,9 +19,11 @@ if {$corner eq "slow"} {
     puts "Error: unknown corner $corner"
     exit 1
 }
-foreach path [concat $libs $netlist $spef $sdc] {
+set windows flow/ldpc_core/sram_lead.tcl
+foreach path [concat $libs $netlist $spef $sdc $windows] {
     require_file $path
 }
+source $windows
 
 # DESIGN
 foreach lib $libs {
@@ -99,6 +101,54 @@ set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}
 set lead_least [expr {$mean - [tcl::mathfunc::max {*}$sram_times]}]
 set lead_most  [expr {$mean - [tcl::mathfunc::min {*}$sram_times]}]
 
+# LEAD WINDOWS
+# Each SRAM is judged by its latest clock pin. The negative control raises
+# every least lead through SRAM_LEAD_RAISE.
+set raise 0.0
+if {[info exists ::env(SRAM_LEAD_RAISE)]} {
+    set raise $::env(SRAM_LEAD_RAISE)
+}
+set lead_lines {}
+set leads_outside 0
+foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+    set master [get_property $macro ref_name]
+    if {![dict exists $sram_lead_groups $master]} {
+        puts "Error: no lead window for $master"
+        exit 1
+    }
+    set group [dict get $sram_lead_groups $master]
+    if {![info exists sram_lead_least($group,$corner)]} {
+        puts "Error: no least lead for $group at $corner"
+        exit 1
+    }
+    set least [expr {$sram_lead_least($group,$corner) + $raise}]
+    set most ""
+    if {[info exists sram_lead_most($group,$corner)]} {
+        set most $sram_lead_most($group,$corner)
+    }
+    set times {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input && name =~ *CLK"] {
+        lappend times [arrival $pin]
+    }
+    set lead [expr {$mean - [tcl::mathfunc::max {*}$times]}]
+    if {$lead < $least} {
+        set judgement short
+    } elseif {$most ne "" && $lead > $most} {
+        set judgement long
+    } else {
+        set judgement ok
+    }
+    if {$judgement ne "ok"} {
+        incr leads_outside
+    }
+    set window [format "least %.2f" $least]
+    if {$most ne ""} {
+        append window [format ", most %.2f" $most]
+    }
+    lappend lead_lines [format "lead %-44s %-16s %.3f ns, %-22s %s" [get_full_name $macro] $group $lead $window \
+                            $judgement]
+}
+
 # HOLD CELLS AT THE SRAM INPUTS
 # Delay cells and hold buffers that drive an SRAM input, or that stand in a
 # chain that does
@@ -124,10 +174,17 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
 }
 
 # REPORT
-set verdict PASS
+set failures {}
 if {$setup_in < 0 || $hold_in < 0 || $setup_out < 0 || $hold_out < 0} {
-    set verdict FAIL
+    lappend failures slack
 }
+if {$leads_outside > 0} {
+    lappend failures "lead of $leads_outside SRAMs"
+}
+if {$sram_inputs_delayed > $sram_delayed_inputs_limit} {
+    lappend failures "delayed inputs"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set report [open $::env(SRAM_RESULTS)/sram_timing_$corner.txt w]
 foreach channel [list stdout $report] {
     puts $channel "corner                     $corner"
@@ -135,10 +192,17 @@ foreach channel [list stdout $report] {
     puts $channel [format "hold into the SRAMs        %+.3f ns" $hold_in]
     puts $channel [format "setup from the SRAMs       %+.3f ns" $setup_out]
     puts $channel [format "hold from the SRAMs        %+.3f ns" $hold_out]
+    puts $channel [format "mean register latency      %.3f ns" $mean]
     puts $channel [format "clock lead                 %.3f to %.3f ns over %d SRAM clock pins" $lead_least $lead_most \
                        [llength $sram_times]]
-    puts $channel "SRAM inputs on delay cells $sram_inputs_delayed of [llength $inputs]"
+    foreach line $lead_lines {
+        puts $channel $line
+    }
+    puts $channel "SRAM inputs on delay cells $sram_inputs_delayed of [llength $inputs], limit $sram_delayed_inputs_limit"
     puts $channel "delay cells in the block   $hold_cells"
+    if {[llength $failures]} {
+        puts $channel "failed on                  [join $failures {, }]"
+    }
     puts $channel "SRAM TIMING $verdict"
 }
 close $report
