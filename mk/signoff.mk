@@ -57,6 +57,11 @@ signoff-checks:
 	@$(call run_step,check_layout,$(SIGNOFF_MAKE) check-layout)
 	@$(call run_step,sram_timing,$(SIGNOFF_MAKE) sram-timing)
 	@$(call run_step,clock_balance,$(SIGNOFF_MAKE) clock-balance)
+	@if test -f $(SIGNOFF_STEPS)/ldpc_core.rc; then \
+	  $(call run_step,power_groups,$(SIGNOFF_MAKE) power-groups); \
+	else \
+	  $(call skip_step,power_groups,the sign-off of ldpc_core did not run in this sequence); \
+	fi
 
 # SUMMARY
 signoff-summary:

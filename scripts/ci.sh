@@ -100,7 +100,9 @@ step unit_core bash tests/unit/core/run.sh build/unit/core
 # The two run side by side, each on part of the machine.
 async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
 async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
+async_step activity make activity
 wait_steps
+step activity_fault make activity-fault
 
 # FLOW AT FULL SIZE
 step flow make all THREADS="$JOBS"
@@ -115,6 +117,7 @@ step scan_shift make scan-shift
 step decoder_off make decoder-off
 step bist_netlist make bist-netlist
 open_step flat_timing flat_timing make flat-timing
+step clock_balance make clock-balance
 
 # CONSTRAINTS ON THE PLACED LEVELS
 step early_core signoff_step signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.def -j "$JOBS" --out build/signoff/ci_core_early

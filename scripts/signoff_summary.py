@@ -366,6 +366,14 @@ def clock_balance(log):
     return all(verdict == "pass" for _, _, _, verdict in lines), f"top clk against block {figure} (bound {lines[0][2]} ns)"
 
 
+def power_groups(log):
+    agree = re.search(r"^group sum ([\d.]+) mW, table total ([\d.]+) mW, report.json power_mw ([\d.]+) mW: agree", log, re.M)
+    flops = re.search(r"^flops: (\d+), (\d+) without enable and (\d+) with enable$", log, re.M)
+    if not agree or not flops:
+        return None, "no agreement line in the log"
+    return True, f"{agree.group(3)} mW summed by group, {flops.group(1)} flops"
+
+
 OWN_CHECKS = (
     ("scan_shift", "scan-shift", scan_shift),
     ("decoder_off", "decoder-off", decoder_off),
@@ -375,6 +383,7 @@ OWN_CHECKS = (
     ("check_layout", "check-layout", check_layout),
     ("sram_timing", "sram-timing", sram_timing),
     ("clock_balance", "clock-balance", clock_balance),
+    ("power_groups", "power-groups", power_groups),
 )
 
 
