@@ -73,7 +73,7 @@ ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/r
 
 # Scripts that only the top's stages source
 LEVEL_SCRIPTS_ldpc_core      := flow/ldpc_core/sram_lead.tcl
-LEVEL_SCRIPTS_lawsonite_ldpc := flow/common/port_margin.tcl
+LEVEL_SCRIPTS_lawsonite_ldpc := flow/common/port_margin.tcl flow/lawsonite_ldpc/balance.tcl flow/common/clock_delay.tcl
 CORE_INSERTION := $(CORE_ABSTRACT)/ldpc_core_slow.insertion $(CORE_ABSTRACT)/ldpc_core_fast.insertion
 export CORE_INSERTION_SLOW := $(CORE_ABSTRACT)/ldpc_core_slow.insertion
 export CORE_INSERTION_FAST := $(CORE_ABSTRACT)/ldpc_core_fast.insertion

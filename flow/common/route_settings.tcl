@@ -1,7 +1,11 @@
 # ROUTING SETTINGS
 # Signals stay on Metal1 to Metal5. Global routing keeps a tenth of Metal2
-# back for the detailed router's access to the cells' and SRAMs' pins, and
-# nothing of the other layers: the gaps between the macros of a strip and the
+# back for the detailed router's access to the cells' and SRAMs' pins at the
+# top, and nothing in ldpc_core, where the gcells west of bank 1's first macro
+# were one track short with a tenth or a twentieth once the clock gates'
+# enables and trees joined the shuffle's nets there, and the detailed router
+# still closed every route. No level keeps anything back on the other
+# layers: the gaps between the macros of a strip and the
 # corners of the strips, where the supply vias take tracks, have few to
 # spare, and the detailed router closes these routes in two passes.
 set_routing_layers -signal Metal1-Metal5

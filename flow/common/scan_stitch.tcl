@@ -1,8 +1,12 @@
 # SCAN CHAIN STITCHING
 # scan_chains lists {clock first_chain chain_count} for each clock. The flops
-# of a clock are ordered along rows of scan_band_height, west to east and
-# back, and cut into chains of nearly equal length, which are numbered from
-# first_chain on the scan_in and scan_out ports. A flop whose name matches
+# of a clock are grouped by the clock net at their pins, so that a chain
+# crosses from one clock gate's branch to another only where a group ends,
+# then ordered along rows of scan_band_height, west to east and back, and cut
+# into chains of nearly equal length, which are numbered from first_chain on
+# the scan_in and scan_out ports. Shift paths between branches of different
+# gates see the skew between those branches and need hold cells, so there
+# are few of them. A flop whose name matches
 # scan_no_end may not end a chain, because synchronizer first stages must not
 # drive a scan output.
 set block [ord::get_db_block]
@@ -49,11 +53,13 @@ foreach chain_set $scan_chains {
         lassign [$inst getLocation] x y
         set band [expr {int($y / ($scan_band_height * $dbu))}]
         set key [expr {$band % 2 == 0 ? $x : -$x}]
-        lappend entries [list $band $key $inst]
+        set branch [[[$inst findITerm CLK] getNet] getName]
+        lappend entries [list $band $key $inst $branch]
     }
-    # lsort is stable, so the second sort keeps the order along each row
+    # lsort is stable, so each later sort keeps the order of the earlier ones
     set entries [lsort -integer -index 1 $entries]
     set entries [lsort -integer -index 0 $entries]
+    set entries [lsort -index 3 $entries]
     set flops {}
     foreach entry $entries {
         lappend flops [lindex $entry 2]

@@ -30,64 +30,17 @@ detailed_placement
 source flow/common/clock_delay.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set clk_net [[$block findBTerm clk] getNet]
-set clk_registers [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
-set block_clock [get_pins u_core/clk]
-foreach scene {slow fast} {
-    set insertion [open $::env(CORE_INSERTION_[string toupper $scene])]
-    regexp {mean ([-0-9.]+)} [read $insertion] -> block_insertion($scene)
-    close $insertion
-}
+source flow/lawsonite_ldpc/balance.tcl
 
-proc level_skew {} {
-    set skew {}
-    foreach scene {slow fast} {
-        set top [mean [clock_times clk $::clk_registers $scene]]
-        set core [expr {[lindex [clock_times clk $::block_clock $scene] 0] + $::block_insertion($scene)}]
-        dict set skew $scene [expr {$top - $core}]
-    }
-    return $skew
-}
-
-proc skew_cost {skew} {
-    return [tcl::mathfunc::max {*}[lmap value [dict values $skew] {expr {abs($value)}}]]
-}
-
-# Buffers from the clk port towards the top's registers that drive one buffer each
-proc chain_buffers {} {
-    set chain {}
-    set net $::clk_net
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set next $inst
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        set output [[$next findITerm X] getNet]
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getMaster]
-            }
-        }
-        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[lindex $loads 0] getName]]} {
-            break
-        }
-        lappend chain $next
-        set net $output
-    }
-    return $chain
-}
+# The estimate here reads the top later against the block than the extracted
+# balance check does, by 0.045 to 0.063 ns at slow and 0.015 to 0.021 ns at
+# fast in the release 1.3 layouts, so it aims that far late.
+set estimate_offset [dict create slow 0.055 fast 0.018]
 
 set skew [level_skew]
 puts [format "top against block before: %.3f ns at slow, %.3f ns at fast" [dict get $skew slow] [dict get $skew fast]]
 set chain_removed 0
-while {[dict get $skew slow] > 0 && [dict get $skew fast] > 0} {
+while {[dict get $skew slow] > [dict get $estimate_offset slow] && [dict get $skew fast] > [dict get $estimate_offset fast]} {
     set chain [chain_buffers]
     if {![llength $chain]} {
         break
@@ -109,6 +62,13 @@ while {[dict get $skew slow] > 0 && [dict get $skew fast] > 0} {
     set skew [level_skew]
 }
 puts [format "top against block after %d buffers removed: %.3f ns at slow, %.3f ns at fast" $chain_removed \
+          [dict get $skew slow] [dict get $skew fast]]
+
+set chain_resized [resize_chain {estimate_parasitics -placement}]
+detailed_placement
+estimate_parasitics -placement
+set skew [level_skew]
+puts [format "top against block after %d buffers resized: %.3f ns at slow, %.3f ns at fast" $chain_resized \
           [dict get $skew slow] [dict get $skew fast]]
 
 # aclk's tree is built apart and comes out far earlier. Its root is delayed,

@@ -44,13 +44,27 @@ puts "SRAM clock pins: $sram_pin_count"
 source flow/common/clock_delay.tcl
 set clock_cells {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2
                  sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_cells -max_slew 0.12
+# The leaves are small inverters. The gated branches end in many part-filled
+# clusters, and with the larger inverter of release 1.2 at every leaf the tree
+# took 9,000 um2 more than before the gates.
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_cells -max_slew 0.12 \
+    -sink_clustering_buffer sg13g2_inv_2
 
 # SRAM TREE
 # The SRAMs' tree is laid out here rather than by the tree builder, which gave
-# its 52 pins eight levels and 1.1 ns at the slow corner. Branch buffers in
-# each band, and one in the west region, drive one leaf buffer per SRAM,
-# which stands in front of the SRAM's clock pins and drives them.
+# its 52 pins eight levels and 1.1 ns at the slow corner. A root buffer drives
+# one branch inverter for either half of each band and one for the west
+# region, and each branch one leaf inverter per SRAM, which stands in front of
+# the SRAM's clock pins and drives them. Every SRAM so sees the clock through
+# two inverters behind the root.
+proc sram_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
 proc sram_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +75,7 @@ proc sram_buffer {name master x y input} {
     if {$input ne ""} {
         [$inst findITerm A] connect $input
     }
-    [$inst findITerm X] connect $output
+    [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] connect $output
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     return $inst
@@ -90,7 +104,9 @@ for {set tier 0} {$tier < 3} {incr tier} {
     set band_y($tier) [expr {([lindex $product_tops $tier] + [lindex $bank_bottoms $tier]) / 2.0}]
 }
 
-# Leaves, 45 um in front of each SRAM's clock pins, beyond the pin channel
+# Leaves, 45 um in front of each SRAM's clock pins, beyond the pin channel.
+# The small inverter puts little load on the long branch wire, and its slew
+# at the pins stays under 0.1 ns.
 set leaf_groups [dict create]
 foreach inst [$block getInsts] {
     if {![$inst isBlock]} {
@@ -112,8 +128,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set middle [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set leaf_y [expr {$pin_y < $middle ? $pin_y - 45.0 : $pin_y + 45.0}]
-    set leaf [sram_buffer sram_clock_leaf_[$inst getId] sg13g2_buf_8 $pin_x $leaf_y ""]
-    set leaf_net [[$leaf findITerm X] getNet]
+    set leaf [sram_buffer sram_clock_leaf_[$inst getId] sg13g2_inv_4 $pin_x $leaf_y ""]
+    set leaf_net [sram_output $leaf]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $leaf_net
@@ -131,25 +147,21 @@ foreach inst [$block getInsts] {
     dict lappend leaf_groups $group $leaf
 }
 
-# Root, tier buffers and branches. Each buffer of the slow corner costs
-# about 0.13 ns before its load, more than a millimetre of wire on the upper
-# layers, so the tree has as few levels as the fanout limit allows: the root
-# drives one buffer in each band and the west region's branch, and each band's
-# buffer a branch for either half of its strips.
+# Root and branches. The wires cost more than the cells: at the slow corner
+# a millimetre of branch wire takes about 0.3 ns, a buffer about 0.13 ns and
+# an inverter half that. The branches stand beside the root and drive their
+# wires straight to the leaves, except tier 2's, which stand halfway because
+# 1.5 mm of wire behind one driver is slower than two stages.
 set strip_middle [expr {($strip_west + $strip_east) / 2.0}]
 set sram_root [sram_buffer sram_clock_root sg13g2_buf_16 $root_x $band_y(0) $clock_net]
-set root_net [[$sram_root findITerm X] getNet]
-set branch_inputs [dict create west $root_net]
-for {set tier 0} {$tier < 3} {incr tier} {
-    set tier_buffer [sram_buffer sram_clock_tier_$tier sg13g2_buf_16 $root_x $band_y($tier) $root_net]
-    dict set branch_inputs tier_$tier [[$tier_buffer findITerm X] getNet]
-}
+set root_net [sram_output $sram_root]
 dict for {group leaves} $leaf_groups {
     set halves [dict create]
     foreach leaf $leaves {
         lassign [$leaf getLocation] x y
         dict lappend halves [expr {double($x) / $dbu < $strip_middle ? "west" : "east"}] $leaf
     }
+    set reach [expr {$group eq "tier_2" ? 0.5 : 0.0}]
     dict for {half members} $halves {
         set sum_x 0.0
         set sum_y 0.0
@@ -158,10 +170,10 @@ dict for {group leaves} $leaf_groups {
             set sum_x [expr {$sum_x + double($x) / $dbu}]
             set sum_y [expr {$sum_y + double($y) / $dbu}]
         }
-        set branch_y [expr {$group eq "west" ? $sum_y / [llength $members] : $band_y([string index $group end])}]
-        set branch [sram_buffer sram_clock_branch_${group}_$half sg13g2_buf_16 \
-                        [expr {$sum_x / [llength $members]}] $branch_y [dict get $branch_inputs $group]]
-        set branch_net [[$branch findITerm X] getNet]
+        set branch_x [expr {$root_x + $reach * ($sum_x / [llength $members] - $root_x)}]
+        set branch_y [expr {$band_y(0) + $reach * ($sum_y / [llength $members] - $band_y(0))}]
+        set branch [sram_buffer sram_clock_branch_${group}_$half sg13g2_inv_8 $branch_x $branch_y $root_net]
+        set branch_net [sram_output $branch]
         foreach leaf $members {
             [$leaf findITerm A] connect $branch_net
         }
@@ -172,61 +184,74 @@ odb::dbNet_destroy $sram_net
 detailed_placement
 
 # SRAM LEAD
-# The SRAMs should lead the registers by about 0.6 ns, while the latest
-# register stays within 1.5 ns. Branches whose SRAMs lead by more are held
-# back, one buffer at a time. Where the far SRAMs still lead by less, the
-# register tree is delayed at its root the same way, until either limit is
-# reached. A step past the latency limit is taken back.
+# The lead windows of the SRAMs come from sram_lead.tcl, which the SRAM
+# timing check reads too. This stage aims 0.05 ns inside each window, since
+# the routed layout's leads came out up to 0.03 ns off this stage's estimate,
+# and at 0.45 ns at fast the north tier's product memories still kept 63
+# inputs on delay cells. An SRAM that leads by more than its window at slow
+# is held back at its leaf, one buffer at a time. Where SRAMs lead by less at
+# either corner, the register tree is delayed at its root the same way, until
+# either every SRAM meets its window or the registers' mean latency reaches
+# 2.2 ns at slow by this stage's estimate, which read 0.34 to 0.39 ns above the
+# extracted latency that the timing views publish (limit 1.9 ns) in the
+# release 1.3 layouts. A step past the limit is taken back.
+source flow/ldpc_core/sram_lead.tcl
 set_propagated_clock [all_clocks]
-set lead_target 0.6
-set latency_limit 1.5
+set latency_limit 2.2
+set lead_margin 0.05
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
                    -filter "direction == input && name =~ *CLK"]
-proc tree_state {} {
-    set registers [clock_times clk $::register_pins]
-    set srams [clock_times clk $::sram_pins]
-    return [list [tcl::mathfunc::max {*}$registers] [expr {[mean $registers] - [tcl::mathfunc::max {*}$srams]}]]
-}
-proc branch_srams {branch} {
+set sram_leaves {}
+foreach leaf [$block getInsts] {
+    if {![string match sram_clock_leaf_* [$leaf getName]]} {
+        continue
+    }
     set pins {}
-    foreach leaf [[[$branch findITerm X] getNet] getITerms] {
-        if {[$leaf isInputSignal]} {
-            foreach iterm [[[[$leaf getInst] findITerm X] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend pins [$iterm getName]
-                }
-            }
+    foreach iterm [[sram_output $leaf] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [$iterm getName]
+            set master [[[$iterm getInst] getMaster] getName]
         }
     }
-    return [get_pins $pins]
+    lappend sram_leaves [list $leaf [dict get $sram_lead_groups $master] [get_pins $pins]]
+}
+proc lead_state {} {
+    set shortfall -1.0
+    foreach scene {fast slow} {
+        set mean($scene) [mean [clock_times clk $::register_pins $scene]]
+        foreach entry $::sram_leaves {
+            lassign $entry leaf group pins
+            set lead [expr {$mean($scene) - [tcl::mathfunc::max {*}[clock_times clk $pins $scene]]}]
+            set shortfall [tcl::mathfunc::max $shortfall \
+                               [expr {$::sram_lead_least($group,$scene) + $::lead_margin - $lead}]]
+        }
+    }
+    return [list $mean(slow) $shortfall]
 }
 
 estimate_parasitics -placement
 set register_mean [mean [clock_times clk $register_pins]]
-set branch_delays 0
-foreach branch [$block getInsts] {
-    if {![string match sram_clock_branch_* [$branch getName]]} {
-        continue
-    }
-    set pins [branch_srams $branch]
-    while {$register_mean - [tcl::mathfunc::min {*}[clock_times clk $pins]] > $lead_target + 0.07 \
-               && $branch_delays < 40} {
-        delay_clock_loads [list [$branch findITerm A]]
-        incr branch_delays
+set leaf_delays 0
+foreach entry $sram_leaves {
+    lassign $entry leaf group pins
+    while {$register_mean - [tcl::mathfunc::max {*}[clock_times clk $pins]] > $sram_lead_most($group,slow) - $lead_margin \
+               && $leaf_delays < 40} {
+        delay_clock_loads [list [$leaf findITerm A]]
+        incr leaf_delays
     }
 }
-puts "SRAM branch delay buffers: $branch_delays"
+puts "SRAM leaf delay buffers: $leaf_delays"
 
 set delay_cells {}
-lassign [tree_state] latest lead
-puts [format "register tree: latest %.3f ns, SRAM lead %.3f ns" $latest $lead]
-while {$lead < $lead_target && $latest < $latency_limit && [llength $delay_cells] < 12} {
+lassign [lead_state] latency shortfall
+puts [format "register tree: mean %.3f ns, SRAM lead short by %.3f ns at most" $latency $shortfall]
+while {$shortfall > 0 && $latency < $latency_limit && [llength $delay_cells] < 12} {
     lappend delay_cells [delay_clock_root $clock_net [$sram_root getName]]
-    lassign [tree_state] latest lead
-    puts [format "register tree delayed by %d buffers: latest %.3f ns, SRAM lead %.3f ns" \
-              [llength $delay_cells] $latest $lead]
-    if {$latest > $latency_limit} {
+    lassign [lead_state] latency shortfall
+    puts [format "register tree delayed by %d buffers: mean %.3f ns, SRAM lead short by %.3f ns at most" \
+              [llength $delay_cells] $latency $shortfall]
+    if {$latency > $latency_limit} {
         remove_buffers [list [get_full_name [lindex $delay_cells end]]]
         set delay_cells [lrange $delay_cells 0 end-1]
         detailed_placement

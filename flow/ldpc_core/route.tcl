@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # Overflow stops the stage here, before detailed routing.
-set route_adjustments {Metal2 0.1 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 source flow/common/route_settings.tcl
 set overflow [route_globally $results/congestion.rpt]
 
