@@ -66,3 +66,15 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the block's scan needs only scan_en; the clock-gate override and the reset bypass of test mode are at the top"
+
+# RELEASE 1.3 GOALS
+# Power at the locked workload at least 10% below release 1.2's 268.9 mW, and
+# no more cell area than release 1.2's layout, whose gates and tree pay for
+# themselves in the hold cells that the SRAM clock lead saves.
+[[goal]]
+figure = "power_mw"
+max = 242.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1850710
