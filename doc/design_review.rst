@@ -88,7 +88,8 @@ Results are recorded in runs/.
        fast.
      - high
      - L is held to 1.5 ns at slow and published, and the top's clk and aclk
-       sinks are delayed by the gate delay plus L.
+       sinks are delayed by the gate delay plus L. Release 1.3 raises the
+       limit to 1.9 ns (RG-8 below).
      - flat timing across both levels at slow and fast
        (``make flat-timing``), sign-off timing of out_* at the top
    * - DR-9
@@ -134,10 +135,17 @@ Results are recorded in runs/.
        fast). Setup and hold at the macro pins pass at both corners: hold
        into the SRAMs +0.176 ns at slow and +0.095 ns at fast, the read path
        from the SRAMs +0.571 ns at slow (``make sram-timing``, r08). The
-       lead does not avoid the repair: 707 of the 4,848 SRAM inputs are
-       driven by hold delay cells, so the item stays open on signoff/pending.
+       lead does not avoid the repair: 707 of the 4,848 SRAM inputs were
+       driven by hold delay cells. Release 1.3 derives the lead that each
+       SRAM group needs from the macros' hold and the shortest paths into
+       them (r14, flow/ldpc_core/sram_lead.tcl), rebuilds the SRAM tree and
+       delays the register tree until every SRAM meets it at slow and fast:
+       1.19 to 1.49 ns at slow, 0.46 to 0.70 ns at fast, 25 SRAM inputs on
+       delay cells (r15). Closed.
      - sign-off hold at slow and fast on the macro pins,
-       ``signoff run signoff/ldpc_core.toml``; ``make sram-timing``
+       ``signoff run signoff/ldpc_core.toml``; ``make sram-timing``, which
+       judges each SRAM's lead against its window and the delayed inputs
+       against 70
    * - DR-14
      - Two lanes share each row block, so a syndrome accumulator can take two
        updates in one cycle.
@@ -324,3 +332,80 @@ ER-7).
      - low
      - None; the interface document says so.
      - not tested
+
+Release 1.3 clock-gating review
+-------------------------------
+
+The clock-gating plan (the specification's clock gating section and the gated
+RTL of 8508888) was reviewed by a reviewer with no part in it, who had the
+requirements, the plan, the released RTL and a gated layout. The reviewer ran
+the released and the gated RTL side by side with every output, bank,
+partial-product memory and decision write port compared in every cycle: the
+nine tests of the locked bench in two states (191,000 cycles) and from an
+unknown state in four, and random stress of 12 seeds of 300,000 to 400,000
+cycles with power cycles in either phase and with a frame held in the
+serializer, resets at any cycle, drains, flushes, port-enable drops,
+back-pressure, short and long frames, and BIST started or refused. No run
+showed a difference, and two planted enable faults gave hundreds of
+thousands of them. On the gated netlist all 16 chains of ldpc_core shifted
+with no wrong bit and every gate's test enable traced to scan_en, one gate
+forced closed broke the chains, a gate-level run from an unknown state decoded
+and reported no unknown control output, and every gate's enable met its
+clock-gating checks (setup 2.41 ns at slow, hold 0.41 ns at fast). Scan
+capture, ATPG and chains through the top were not checked by the review. The
+rows below are what the review and the layout trials found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RG-1
+     - The clock gating section said the insertion delay stays within
+       1.5 ns, while the clock latency section holds it to 1.9 ns and the
+       gated views publish 1.75 ns mean and 2.00 ns latest at slow.
+     - low (document)
+     - The gating section now refers to L of the clock latency section.
+     - views insertion delay against 1.9 ns (make all, views log)
+   * - RG-2
+     - done_q in the variable-node enable, and gap_active and issue_backward
+       in the check-node enables, can each be removed with no difference at
+       any output: the windows are longer than the loads need, never short.
+     - low
+     - None. They keep the gates open one cycle a phase and over the gap,
+       about 1% of the gated flops' clock power, and a mutant that drops one
+       of them changes nothing the bench can see.
+     - ``make activity``, which holds each enable to its window in every
+       workload cycle and fails a wrong enable
+   * - RG-3
+     - A syndrome that skips its second-half ring updates still passes the
+       workload test of the bench, since the frames there run to the
+       iteration limit either way (found by the activity probe).
+     - low (test)
+     - The probe counts the ring updates of every phase and fails on this
+       fault (4,740 timing errors). The locked bench stays as it is.
+     - ``make activity``; bench runs converge and framing
+   * - RG-4
+     - The tree builder puts each gate at the leaf level of the tree from
+       clk and pads the ungated registers to the gated branches: a gate adds
+       about 0.3 ns at slow, and L rose from 1.17 to 1.83 ns, past DR-8's
+       1.5 ns. Building the trees apart, moving the gates to the clock pin
+       and copying them down to clusters of 32 flops were no better (r15).
+     - medium
+     - L is held to 1.9 ns at slow (clock latency section). The top
+       balances against it, and its port slacks, flat timing and the
+       levels' balance are signed off on the new L.
+     - sign-off slack and port skew at the top, ``make flat-timing``,
+       ``make clock-balance`` (r15)
+   * - RG-5
+     - Chains stitched by place alone crossed between the branches of
+       different gates thousands of times, and 2,098 hold cells went onto
+       shift paths in the first gated trial (T1 of r15).
+     - medium
+     - The flops of each branch are stitched together (scan_stitch.tcl),
+       and the hold cells after routing fell to 316.
+     - ``make scan-shift``, sign-off hold in scan_shift mode

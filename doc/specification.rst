@@ -555,14 +555,111 @@ arst_sync_n. The rules are:
 Clock latency
 -------------
 
-ldpc_core's clock insertion delay L is held to 1.5 ns at the slow corner and
+ldpc_core's clock insertion delay L, the mean latency of its registers, is
 published in its timing views. The top delays its always-on clk and aclk sinks
 by the clock gate's delay plus L, so that the always-on registers and
 ldpc_core's registers see one clock. Without this, the out_* budget and the
 hold checks from the register file into ldpc_core absorb the whole latency.
-Inside ldpc_core each SRAM clock pin is clocked about 0.6 ns ahead of its
-registers, which adds the same to the read path's slack and covers the macros'
-input hold of up to 0.98 ns at the slow corner.
+
+With the sinks balanced, L no longer enters the paths between the levels.
+It still delays every register of the chip against the clk pin, so the top's
+output budgets lose about 1.05 L, and its inputs need about L of hold at the
+fast corner, which the top's hold repair provides. L is held to 1.9 ns at
+slow. Releases 1.0 to 1.2 held it to 1.5 ns (DR-8) and published 1.17 ns.
+The clock gates of the next section put a gate and a level of the tree in
+front of every gated register, and the tree builder balances the ungated
+registers against them, so L rose to 1.83 ns at slow and 0.85 ns at fast in
+release 1.3. The register tree is also delayed at its root until every SRAM
+meets its lead below.
+
+Inside ldpc_core each SRAM clock pin is clocked ahead of its registers, which
+adds the same to the read path's slack and covers the macros' input hold of
+up to 1.03 ns at the slow corner. The lead that each group of SRAMs needs,
+derived from the macros' hold and the shortest paths into them, and the most
+that write setup allows, are listed in flow/ldpc_core/sram_lead.tcl, which the
+tree stage and the SRAM timing check both read.
+
+=================================  ==================  ==================  =========
+SRAMs                              least lead at slow  least lead at fast  most lead
+=================================  ==================  ==================  =========
+input buffer (256x48)              0.85 ns             0.45 ns             3.00 ns
+partial-product memories (256x64)  0.90 ns             0.45 ns             3.00 ns
+edge banks (2P 256x32)             0.55 ns             0.35 ns             1.50 ns
+=================================  ==================  ==================  =========
+
+Clock gating
+------------
+
+Most of ldpc_core's power goes into its clock. Its datapath stages have no
+valid bits and no enables of their own, so without gates they load on every
+cycle, although each of them carries a used value only during its phase of
+the schedule. The check-node datapath idles through every variable-node
+phase, its output half also through every forward sweep, and the variable
+nodes idle through every check-node phase. ldpc_core therefore stops the
+clock of each such register group whenever nothing that it loads can be used.
+The gates are instances of ldpc_clock_gate, on the kit's test-enabled latch
+cell, and stand in the RTL. Synthesis infers no further gates. The enable
+registers that remain are few, or have one enable for every four bits (the
+decision register), where a gate of their own would cost more than it saves.
+
+=================================  ===============================  =======================================
+gate                               register groups                  enable
+=================================  ===============================  =======================================
+g_row[u].u_cnu.u_sweep_gate        transform, running product       a sweep tag is issued or in flight
+g_row[u].u_cnu.u_output_gate       output product, inverse          a backward tag is issued or in flight
+u_variable_nodes.g_lane[l]         lane l                           start, busy or done of the phase
+.u_lane_gate
+u_variable_nodes.u_shuffle_gate    shuffle                          start, busy or done of the phase
+u_variable_nodes.u_syndrome_gate   syndrome                         start, busy or done of the phase
+u_output_buffer.u_decision_gate    decision register                dec_wr_en
+u_output_buffer.u_serial_gate      serializer and frame status      take, or a frame held (full)
+=================================  ===============================  =======================================
+
+The check-node unit's control tags every edge from its bank read request to
+its write (valid_forward up to the partial-product write, valid_backward up to
+the bank write). Every datapath register loads its stage of a tagged edge in
+the cycle in which that tag is at the stage before it, so an enable that is
+the OR of the issue flags, the gap between the sweeps and every tag bit covers
+each load. The running product's recurrence starts each sweep from ONE
+(load_one and running_one), so nothing that it held across a stopped clock is
+read again. The output product and the inverse feed only the bank write,
+which the backward tags alone enable.
+
+The variable-node phase takes a fixed 254 cycles from its start pulse, and
+every register of the lanes, the shuffle and the syndrome loads only between
+the start pulse and done. Its enable is the OR of start, busy and done, one
+cycle longer than needed. The syndrome's zero flag is read by the sequencer at
+done and keeps its value while the clock is stopped. The bank enables that
+the shuffle drives are low when the phase ends, so the banks see no access
+from a stopped variable-node side.
+
+The decision register loads only with dec_wr_en, and the serializer only on a
+take or on a beat of a held frame. The serializer's gate opens for the whole
+held frame and not for each beat, because out_ready arrives 4.2 ns into the
+cycle (its port budget), too late for the gate.
+
+Every gate's test enable is scan_en, so every gate is open in scan shift and
+every chain shifts through the gated groups. Scan capture (scan_en low) runs
+the gates on their functional enables. All gated registers stay on clk and in
+ldpc_core's one domain. The enables come from registers that reset to their
+idle values, so every gate is closed from the first cycle after rst_n until
+the first start. A power-down stops clk at the top's gate, which closes every
+gate below it as well, and the domain reset brings every enable to its idle
+value before the clock runs again. BIST works only on the SRAMs and their
+wrappers, whose registers are not gated.
+
+The gates stay where placement puts them, among the registers that they
+drive. The tree builder takes each gate's clock pin as a sink at the leaf
+level of the tree from clk, builds a tree of its own below the gate, and
+balances the ungated registers against the gated branches, so the gate and
+one level of the tree are added in front of every register. The enable is
+timed at the gate's clock pin as a clock-gating setup and hold check, at the
+slow and fast corners. Each enable is the OR of registered control bits and
+reaches its gate 2.5 to 4.4 ns into the cycle at slow. The insertion delay
+that results is the L of the clock latency section, and the top balances its
+registers against it as before. The scan chains are stitched with the flops
+of each gate's branch together, so that a shift path crosses between
+branches only where a chain passes from one group to the next.
 
 Modes
 -----
