@@ -388,7 +388,8 @@ rows below are what the review and the layout trials found.
      - low (test)
      - The probe counts the ring updates of every phase and fails on this
        fault (4,740 timing errors). The locked bench stays as it is.
-     - ``make activity``; bench runs converge and framing
+     - ``make activity``. Whether another run of the bench catches it was
+       not checked.
    * - RG-4
      - The tree builder puts each gate at the leaf level of the tree from
        clk and pads the ungated registers to the gated branches: a gate adds
