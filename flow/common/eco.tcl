@@ -17,9 +17,13 @@ set route_adjustments {Metal2 0.1 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 source flow/common/route_settings.tcl
 
 # TIMING ON THE ROUTES
-# The margins ask the repair for slack beyond zero. They are zero in the
-# build, and a trial can raise them to see the stage change a layout.
-set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : 0.0}]
+# The margins ask the repair for slack beyond zero, and a trial can set them.
+# ldpc_core's setup margin is 0.25 ns: sign-off asks 0.30 ns of setup at
+# slow, and in the gated block it read the worst path 0.1 ns better than this
+# stage does (out_ready into the sequencer, +0.156 ns here and +0.251 ns at
+# sign-off, r15). The top's margins are zero.
+set default_setup_margin [expr {$level eq "ldpc_core" ? 0.25 : 0.0}]
+set setup_margin [expr {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] ? $::env(FLOW_ECO_SETUP_MARGIN) : $default_setup_margin}]
 set hold_margin  [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 0.0}]
 set limit_margin 15
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
