@@ -34,6 +34,7 @@ TOP_CHAINS = {16: "clk", 17: "aclk"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 CHAIN_END_BARRED = [re.compile(r"\.meta_q"), re.compile(r"\.release_q\[0\]")]
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 
 
 # LEF
@@ -547,9 +548,12 @@ def check_scan(report, level, layout, library, chains):
                   "%d chains of %s flops" % (len(chains), "/".join(map(str, sorted(set(lengths)))))
                   + (", first: %s" % misses[0] if misses else ""))
 
-    # scan_en reaches every scan enable through a buffer tree
+    # scan_en reaches every scan enable through a buffer tree, and in ldpc_core
+    # the test enable of every clock gate, which opens the gates while shifting
     enable = next((n for n, pins in layout.net_pins.items() if ("PIN", "scan_en") in pins), None)
+    gates = {name for name, component in layout.components.items() if component[0] in CLOCK_GATES}
     reached = 0
+    gates_reached = 0
     widest = 0
     nets = [enable] if enable else []
     while nets:
@@ -560,14 +564,19 @@ def check_scan(report, level, layout, library, chains):
             if instance == "PIN":
                 continue
             master = layout.components[instance][0]
-            if pin == "SCE":
+            if pin == "SCE" and instance in gates:
+                gates_reached += 1
+            elif pin == "SCE":
                 reached += 1
             elif PASS_THROUGH.match(master):
                 out = output_net(layout, library, instance)
                 if out:
                     nets.append(out)
-    report.result(level, "scan enable tree", reached == len(flops) and widest <= 16,
-                  "%d of %d scan enables reached, widest net %d loads" % (reached, len(flops), widest))
+    gates_needed = len(gates) if level == "ldpc_core" else 0
+    report.result(level, "scan enable tree",
+                  reached == len(flops) and gates_reached >= gates_needed and widest <= 16,
+                  "%d of %d scan enables reached, %d of %d clock gates' test enables, widest net %d loads"
+                  % (reached, len(flops), gates_reached, len(gates), widest))
 
 
 def check_block_chains(report, top, library, block_instance):
