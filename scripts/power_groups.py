@@ -16,6 +16,7 @@ CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|sram_clock_|clock_delay)")
 LOGIC_CELL = re.compile(r"^sg13g2_(a21o|a21oi|a221oi|a22oi|and[234]|nand[234]b?|nor[234]b?|or[234]|o21ai"
                         r"|xor2|xnor2|mux[24]|ebufn|einvn)_\d+$")
 ZERO_POWER_CELL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 POWER_GROUPS = ["flops, no enable", "flops, with enable", "clock-tree cells", "SRAMs", "combinational cells",
                 "buffers", "inverters", "delay cells", "tie cells", "other (fill, decap, antenna)"]
@@ -101,7 +102,7 @@ def register_enable(name):
 def power_group(name, cell):
     if FLOP_CELL.match(cell):
         return POWER_GROUPS[1] if register_enable(name) else POWER_GROUPS[0]
-    if CLOCK_TREE_NAME.match(name):
+    if CLOCK_TREE_NAME.match(name) or CLOCK_GATE_CELL.match(cell):
         return "clock-tree cells"
     if cell.startswith("RM_"):
         return "SRAMs"
