@@ -105,7 +105,9 @@ wait_steps
 step activity_fault make activity-fault
 
 # FLOW AT FULL SIZE
-step flow make all THREADS="$JOBS"
+# The layout's thread count is pinned: the tools' results differ with it, and
+# the releases are built with eight.
+step flow make all THREADS=8
 step check_floorplan make check-floorplan
 step check_layout make check-layout
 open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/eco/summary.rpt
