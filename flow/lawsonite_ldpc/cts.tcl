@@ -33,9 +33,10 @@ estimate_parasitics -placement
 source flow/lawsonite_ldpc/balance.tcl
 
 # The estimate here reads the top later against the block than the extracted
-# balance check does, by 0.045 to 0.063 ns at slow and 0.015 to 0.021 ns at
-# fast in the release 1.3 layouts, so it aims that far late.
-set estimate_offset [dict create slow 0.055 fast 0.018]
+# balance check does, by 0.045 to 0.073 ns at slow and 0.015 to 0.026 ns at
+# fast in the release 1.3 layouts, so it aims that far late. With 0.055 and
+# 0.018 the clean build of cee6900 came out at -0.060 ns at fast.
+set estimate_offset [dict create slow 0.072 fast 0.026]
 
 set skew [level_skew]
 puts [format "top against block before: %.3f ns at slow, %.3f ns at fast" [dict get $skew slow] [dict get $skew fast]]
