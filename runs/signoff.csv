@@ -2,40 +2,23 @@ name,figure,value
 lawsonite_ldpc,bench_check_units,3
 lawsonite_ldpc,bench_cycles,43750
 lawsonite_ldpc,bench_iteration_cycles,700
-lawsonite_ldpc,bench_workload_end_ns,350052
-lawsonite_ldpc,bench_workload_start_ns,58414
-lawsonite_ldpc,cell_area_um2,29291.7
+lawsonite_ldpc,bench_workload_end_ns,350092
+lawsonite_ldpc,bench_workload_start_ns,58454
+lawsonite_ldpc,cell_area_um2,31969.7
 lawsonite_ldpc,core_area_um2,5.55607e+06
 lawsonite_ldpc,die_area_um2,5.58224e+06
 lawsonite_ldpc,die_aspect_ratio,1.60093
 lawsonite_ldpc,excepted_endpoints,54
 lawsonite_ldpc,exceptions,12
-lawsonite_ldpc,hold_slack_ns,0.141819
+lawsonite_ldpc,hold_slack_ns,0.109605
 lawsonite_ldpc,iteration_cycles_over_budget,-80
 lawsonite_ldpc,max_delays_ns,3
 lawsonite_ldpc,period_ns,6.666
-lawsonite_ldpc,power_mw,270.41
-lawsonite_ldpc,setup_slack_ns,0.900611
-lawsonite_ldpc,synth_cells,1241
-lawsonite_ldpc,timed_endpoints,2073
-lawsonite_ldpc,wire_length_um,96032.8
-ldpc_core,bench_check_units,3
-ldpc_core,bench_cycles,43750
-ldpc_core,bench_iteration_cycles,700
-ldpc_core,bench_workload_end_ns,350052
-ldpc_core,bench_workload_start_ns,58414
-ldpc_core,cell_area_um2,1.85071e+06
-ldpc_core,core_area_um2,5.20551e+06
-ldpc_core,die_area_um2,5.25451e+06
-ldpc_core,excepted_endpoints,0
-ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.09982
-ldpc_core,period_ns,6.666
-ldpc_core,power_mw,268.936
-ldpc_core,setup_slack_ns,0.14593
-ldpc_core,synth_cells,98476
-ldpc_core,timed_endpoints,63990
-ldpc_core,wire_length_um,6.34823e+06
+lawsonite_ldpc,power_mw,184.47
+lawsonite_ldpc,setup_slack_ns,0.773196
+lawsonite_ldpc,synth_cells,1343
+lawsonite_ldpc,timed_endpoints,2169
+lawsonite_ldpc,wire_length_um,102589
 lawsonite_ldpc_eco,bench_check_units,3
 lawsonite_ldpc_eco,bench_cycles,43750
 lawsonite_ldpc_eco,bench_iteration_cycles,700
@@ -56,3 +39,20 @@ lawsonite_ldpc_eco,setup_slack_ns,0.901482
 lawsonite_ldpc_eco,synth_cells,1343
 lawsonite_ldpc_eco,timed_endpoints,2171
 lawsonite_ldpc_eco,wire_length_um,109378
+ldpc_core,bench_check_units,3
+ldpc_core,bench_cycles,43750
+ldpc_core,bench_iteration_cycles,700
+ldpc_core,bench_workload_end_ns,350092
+ldpc_core,bench_workload_start_ns,58454
+ldpc_core,cell_area_um2,1.84189e+06
+ldpc_core,core_area_um2,5.20551e+06
+ldpc_core,die_area_um2,5.25451e+06
+ldpc_core,excepted_endpoints,0
+ldpc_core,exceptions,4
+ldpc_core,hold_slack_ns,0.105451
+ldpc_core,period_ns,6.666
+ldpc_core,power_mw,182.864
+ldpc_core,setup_slack_ns,0.303561
+ldpc_core,synth_cells,98821
+ldpc_core,timed_endpoints,64016
+ldpc_core,wire_length_um,6.47431e+06
