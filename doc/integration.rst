@@ -3,14 +3,14 @@ Lawsonite-LDPC integration notes
 ==================================
 
 Lawsonite-LDPC is handed over as one hard block, lawsonite_ldpc, of
-2989.44 x 1867.32 um (run r08). The decoder, ldpc_core, is a hardened
-partition of 2908.80 x 1806.42 um placed at (40.32, 60.90). It holds every
-decoder unit and all 17 SRAMs on the switched supply VDD_DEC. The always-on
-logic on VDD (register file, power sequencer, clock gate, synchronizers,
-clamps and port buffers) stands in a 60.90 um strip along the south edge and
-in 40.32 um columns along the west and east edges. The chip switches VDD_DEC,
-runs the power controller and places its process and temperature monitor in
-the block's northeast corner.
+2989.44 x 1867.32 um (run r08, the same in r17). The decoder, ldpc_core, is a
+hardened partition of 2908.80 x 1806.42 um placed at (40.32, 60.90). It holds
+every decoder unit and all 17 SRAMs on the switched supply VDD_DEC. The
+always-on logic on VDD (register file, power sequencer, clock gate,
+synchronizers, clamps and port buffers) stands in a 60.90 um strip along the
+south edge and in 40.32 um columns along the west and east edges. The chip
+switches VDD_DEC, runs the power controller and places its process and
+temperature monitor in the block's northeast corner.
 
 These notes give what the chip must provide and keep to. The ports,
 registers and behaviour are specified in doc/interface.rst and the design in
@@ -27,7 +27,7 @@ obstructs TopMetal2 everywhere else, so the chip cannot join the grid
 anywhere but at the taps. The power switch between the chip supply and
 VDD_DEC is the chip's.
 
-.. list-table:: Taps (r08), centres of the pin shapes
+.. list-table:: Taps (r08, the same in r17), centres of the pin shapes
    :header-rows: 1
    :widths: 10 36 6 30 18
 
@@ -72,7 +72,7 @@ power is the specification's IR workload (low-SNR frames at the iteration
 limit with the input stream full and register traffic running). The chip's
 own drop up to the taps is outside these figures.
 
-.. list-table:: IR shares and measured drop
+.. list-table:: IR shares and measured drop, release 1.3
    :header-rows: 1
    :widths: 30 8 10 10 21 21
 
@@ -80,45 +80,48 @@ own drop up to the taps is outside these figures.
      - share at peak
      - at 1.2 V
      - at 1.25 x peak
-     - sign-off, at peak
-     - IR maps, at 1.25 x peak
-   * - ldpc_core VDD_DEC, block pins to cells
+     - sign-off, at peak (r17)
+     - IR maps, at 1.25 x peak (r18)
+   * - ldpc_core VDD_DEC and VSS, block pins to cells
      - 0.4%
      - 4.8 mV
      - 0.5%
-     - 0.10% (r12)
-     - 0.15% (r12)
+     - VDD_DEC 0.10%, VSS 0.10%
+     - VDD_DEC 0.13%, VSS not solved
    * - top VDD_DEC, taps to block pins
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.83%, block on one node (r12)
-     - 0.49%, block-feed mesh (r12)
+     - 0.57%, block on one node
+     - 0.33%, block-feed mesh
    * - top VSS
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.81%, block on one node (r12)
-     - 0.49%, block-feed mesh (r12)
+     - 0.55%, block on one node
+     - 0.33%, block-feed mesh
    * - top VDD, always-on
      - 1.2%
      - 14.4 mV
      - 1.5%
-     - 0.06% (r12)
-     - 0.21% (r12)
+     - 0.07%
+     - 0.18%
    * - VDD_DEC over both levels
      - 1.6%
      - 19.2 mV
      - 2.0%
-     - 0.93%, the sum (r08)
-     - 0.64% (r12)
+     - 0.66%, the sum
+     - 0.46%
 
 The sign-off column is the grid analysis of ``signoff run``. The IR maps
 (``make ir-maps``) feed the top's VDD_DEC and VSS straps with ldpc_core's own
 pin currents, because the sign-off analysis of the top puts the block's whole
-current on one node (see `IR drop`_ in the specification). Peak power at typ on the workload is
-268.9 mW for ldpc_core on VDD_DEC and 1.5 mW for the always-on logic on VDD
-(r08; the top's run counts 270.4 mW in all).
+current on one node (see `IR drop`_ in the specification). Peak power at typ
+on the workload is 182.9 mW for ldpc_core on VDD_DEC and 1.6 mW for the
+always-on logic on VDD (r17, the top's run counts 184.5 mW in all). The clock
+gates of release 1.3 took ldpc_core down from 268.9 mW in release 1.2 (r12),
+so the top's drops on VDD_DEC and VSS fell by about a third from 0.83% and
+0.81% (r12). ldpc_core's own drop is 0.10% as before.
 
 
 Power controller
@@ -264,11 +267,18 @@ Any skew left between the two pins must be added to the block's cross-domain
 paths in the chip's timing. In scan shift both clocks run at 25 MHz with
 aligned rising edges.
 
-Inside the block the clock gate feeds ldpc_core's tree, whose insertion delay
-is held to 1.5 ns at slow. The top's own clk registers are balanced against
-the mean of ldpc_core's registers, and the root of aclk is delayed until its
-registers meet the mean of the top's clk registers, so the registers of both
-levels and both clocks see one clock.
+Inside the block the decoder clock gate feeds ldpc_core's tree, in which 13
+clock gates stop the clock of register groups while they idle (specification,
+Clock gating). The tree's insertion delay L, the mean latency of ldpc_core's
+registers, is held to 1.9 ns at slow, where releases 1.0 to 1.2 held it to
+1.5 ns. In release 1.3 it is 1.834 ns at slow and 0.845 ns at fast (r17). Each
+gated register sees its gate and one more level of the tree, the tree builder
+pads the ungated registers to match, and the tree is delayed at its root
+until every SRAM clock pin leads its registers by the amount that the
+specification derives (Clock latency). The top's own clk registers are
+balanced against the mean of ldpc_core's registers, and the root of aclk is
+delayed until its registers meet the mean of the top's clk registers, so the
+registers of both levels and both clocks see one clock.
 
 In release 1.0 the tree builder balanced the top's clk registers against the
 latest of ldpc_core's registers, the max clock-tree path that the block's
@@ -288,7 +298,7 @@ block's tree, which is partly wire, so the corners are balanced together.
      - fast
      - typ
      - slow
-   * - ldpc_core, clk (14,763)
+   * - ldpc_core, clk (14,763), releases 1.0 and 1.1
      - 0.721
      - 1.032
      - 1.573
@@ -312,6 +322,22 @@ block's tree, which is partly wire, so the corners are balanced together.
      - 0.700
      - 1.019
      - 1.618
+   * - ldpc_core, clk (14,763), release 1.3 (r18)
+     - 1.013
+     - 1.460
+     - 2.239
+   * - top, clk (44), release 1.3 (r18)
+     - 0.966
+     - 1.432
+     - 2.292
+   * - top against ldpc_core, release 1.3
+     - -0.047
+     - -0.028
+     - +0.053
+   * - top, aclk (221), release 1.3 (r18)
+     - 0.988
+     - 1.434
+     - 2.271
 
 Each figure is the mean of the early and late arrival with the constraints'
 derates. ``make clock-balance`` fails beyond 0.06 ns between the levels on
@@ -319,46 +345,79 @@ clk. The top's registers behind its data inputs are also repaired with 0.1 ns
 more hold margin than the constraints ask (flow/common/port_margin.tcl), so
 that hold holds whichever level's registers the chip times the ports against.
 
-.. list-table:: Insertion delay published in the timing views, ns (r10)
+In release 1.3 the registers of both levels see the clock about 0.67 ns later
+at slow than in releases 1.0 and 1.1, because of the clock gates and the SRAM
+lead. The release 1.3 rows come from the release run r18, which rebuilt the
+layout of r17 cell for cell (both final DEFs are equal).
+
+.. list-table:: Insertion delay published in the timing views, ns (1.1 from r10, 1.3 from r17)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 34 11 11 11 11 11 11
 
    * - figure
-     - fast
-     - typ
-     - slow
+     - 1.1 fast
+     - 1.1 typ
+     - 1.1 slow
+     - 1.3 fast
+     - 1.3 typ
+     - 1.3 slow
    * - top clk, max clock-tree path (Liberty), ldpc_core's latest register
      - 0.777
      - 1.119
      - 1.724
+     - 1.064
+     - 1.526
+     - 2.333
    * - top clk, min clock-tree path (Liberty)
      - 0.429
      - 0.649
      - 1.009
+     - 0.286
+     - 0.425
+     - 0.669
    * - top aclk, max clock-tree path (Liberty)
      - 0.700
      - 1.015
      - 1.608
+     - 0.989
+     - 1.424
+     - 2.242
    * - top aclk, min clock-tree path (Liberty)
      - 0.667
      - 0.967
      - 1.534
+     - 0.932
+     - 1.353
+     - 2.147
    * - top clk, its own 44 registers, mean / latest (views session)
      - 0.691 / 0.692
      - 1.025 / 1.029
      - 1.635 / 1.640
+     - 0.993 / 0.998
+     - 1.465 / 1.473
+     - 2.341 / 2.352
    * - ldpc_core clk, max clock-tree path (Liberty)
      - 0.625
      - 0.891
      - 1.368
+     - 0.914
+     - 1.302
+     - 1.982
    * - ldpc_core clk, its 14,763 registers, mean / latest (views session)
      - 0.601 / 0.656
      - 0.841 / 0.936
      - 1.263 / 1.437
+     - 0.916 / 0.960
+     - 1.301 / 1.367
+     - 1.979 / 2.082
 
 The Liberty figures are the clock-tree paths at the least input slew of each
 table. The views-session rows are the figures that each corner's timing
-session prints (build/<level>/abstract/views_*.log).
+session prints (build/<level>/abstract/views_*.log), where the mean is that
+of the late arrival. L, which the top balances against and the 1.9 ns limit
+applies to, is the mean of the early and late arrival that ldpc_core's views
+write to ldpc_core_<corner>.insertion: 0.845, 1.204 and 1.834 ns at fast, typ
+and slow (r17).
 
 Clock references
 ----------------
@@ -374,17 +433,18 @@ from the clock pin. The stand-alone SDC of each mode names the reference:
 
 In a flat session of both levels the same helper picks an ldpc_core register
 for clk, since the block's registers outnumber the top's. The two references
-differ by the top-against-ldpc_core row above, at most 0.045 ns in release
-1.1, and the port registers' extra 0.1 ns of hold margin covers it. Flat
-timing met in every mode with the block's reference (hold +0.074 ns, r10).
+differ by the top-against-ldpc_core row above, at most 0.053 ns in release
+1.3, and the port registers' extra 0.1 ns of hold margin covers it. Flat
+timing met in every mode with the block's reference (setup +0.583 ns, hold
++0.094 ns, r18).
 
 The chip drives the block's clk and aclk pins, which are sinks that receive
 the clock earlier than the reference registers by the published insertion
-delay: the top's own 44 clk registers' mean in the views session (0.691,
-1.025 and 1.635 ns at fast, typ and slow), with ldpc_core's registers within
-0.045 ns of it. The chip therefore clocks its own flops on the stream and AXI
-interfaces that much after its arrival at the clk pin, and any difference
-comes out of the port budgets. The clk and aclk figures differ by less than
+delay: the top's own 44 clk registers' mean in the views session (0.993,
+1.465 and 2.341 ns at fast, typ and slow, r17), with ldpc_core's registers
+within 0.053 ns of it (r18). The chip therefore clocks its own flops on the
+stream and AXI interfaces that much after its arrival at the clk pin, and any
+difference comes out of the port budgets. The clk and aclk figures differ by less than
 the spread of ldpc_core's register latency, so the chip can drive both pins
 at one arrival time.
 
@@ -400,7 +460,7 @@ the chip sees one known load and drive at each pin. Signals use Metal1 to
 Metal5 and the grids Metal5 to TopMetal2. The top has 259 signal pins and the
 three supply pins at the taps.
 
-.. list-table:: Pin sides and positions (r08)
+.. list-table:: Pin sides and positions (r17)
    :header-rows: 1
    :widths: 8 14 44 34
 
@@ -411,15 +471,15 @@ three supply pins at the taps.
    * - west
      - Metal3
      - in_valid, in_ready, in_data[47:0], in_last
-     - y 216.7 to 274.7
+     - y 217.6 to 298.2
    * - east
      - Metal3
      - out_valid, out_ready, out_data[47:0], out_last, out_status[4:0]
-     - y 807.2 to 853.4, below the keep-out
+     - y 812.3 to 1092.0, below the keep-out
    * - south
      - Metal2, Metal4
-     - s_axi_* that the block reads or drives, irq at x 1239.4
-     - x 954.2 to 1358.4, bresp and rresp at x 1505.3 to 1507.2
+     - s_axi_* that the block reads or drives, irq at x 1282.6
+     - x 964.8 to 1385.3, bresp and rresp at x 1499.5 to 1501.4
    * - south
      - Metal2, Metal4
      - the 22 unread inputs s_axi_awaddr[1:0], s_axi_araddr[1:0],
@@ -428,14 +488,21 @@ three supply pins at the taps.
    * - south
      - Metal2
      - aclk, aresetn, clk, pwr_ack, pwr_req, pwr_good, rst_n
-     - x 1150.1, 1447.7, 1454.4, 1469.8, 1470.7, 1474.6, 1495.7
+     - x 1154.9, 1475.5, 1484.2, 1498.6, 1497.6, 1503.4, 1522.6
    * - south
      - Metal2, Metal4
      - test_mode, scan_en, scan_in[17:0], scan_out[17:0]
-     - test_mode at x 1679.0. scan_en and scan_in[6:0], [15:10] at x 2309.8
+     - test_mode at x 1799.0. scan_en and scan_in[6:0], [15:10] at x 2309.8
        to 2315.5, scan_in[9:7] at 2708.2 to 2709.1, scan_in[17:16] at
-       2987.5. scan_out[15:0] at x 2361.6 to 2371.2, scan_out[17:16] at
-       1506.2 to 1507.2
+       2987.5. scan_out[15:0] at x 2381.8 to 2390.4, scan_out[17:16] at
+       1499.5 to 1500.5
+
+The top's floorplan stage places the signal pins anew on every build, each
+group within its side and span above. Release 1.3's top is built by its own
+flow, so its pins are not those of releases 1.0 to 1.2 (r08), and 218 of the
+259 moved, out_data[20] the most at 283 um. The chip must take the pins from
+the LEF of the release that it integrates. The taps are fixed and did not
+move.
 
 The unread AXI inputs still need a driven level from the chip.
 
@@ -509,7 +576,7 @@ Test
 Scan
 ----
 
-.. list-table:: Scan chains (r08, scan reports of the placement stage)
+.. list-table:: Scan chains (r17, scan reports of the placement stage)
    :header-rows: 1
    :widths: 14 22 12 52
 
@@ -528,20 +595,28 @@ Scan
    * - 17
      - top, aclk logic
      - aclk
-     - 205 in release 1.1, 221 in release 1.2
+     - 221 (205 in release 1.1)
 
 Chain k runs from scan_in[k] to scan_out[k]. Every chain stays within one
 domain and one clock, and no chain ends on the first stage of a synchronizer.
-The chains are stitched in placement order. In release 1.2 the sixteen flops
-of UNCORRECTED lead chain 17: scan_in[17] reaches uncorrected_q[0], and
-uncorrected_q[15] feeds frames_q[30], which led the chain in release 1.1
-(doc/eco.rst).
+In ldpc_core the flops are grouped by the clock net at their pins, which puts
+each clock gate's branch together, and then taken in placement order, so a
+shift path crosses between branches only where a chain passes from one group
+to the next. The top's chains are stitched in placement order. Chain 17
+holds the 217 aclk flops of the register file and the four of the aclk reset
+synchronizer. In r17 scan_in[17] reaches power_drops_q[4], timeout_limit_q[6]
+ends the chain, and the 16 flops of UNCORRECTED (uncorrected_q) lie among
+those of FRAMES in placement order. Since the placement decides the order,
+the tester must take it from the release's netlist.
 
 * test_mode is high for scan test only. It forces the decoder clock gate on,
   holds the clamps open and lets both synchronized resets follow rst_n and
   aresetn, so VDD_DEC must be on during scan test.
 * scan_en is high while shifting. The tester holds rst_n and aresetn high for
   the whole shift.
+* The test enable of each of ldpc_core's 13 clock gates is scan_en, so every
+  gate is open while shifting. In capture the gates follow their functional
+  enables.
 * Both scan controls must be low in functional use.
 * Only the shift is timed (mode scan_shift). Capture, with test_mode high and
   scan_en low, has no mode of its own.
@@ -570,7 +645,7 @@ from software). The procedure is:
 STATUS[4] is one flag for all 17 SRAMs, so the registers do not tell which
 macro failed. A request still in progress when the decoder goes off or into
 reset ends as refused, and aresetn clears it without an answer. In our
-netlist check (r08 block) BIST ended 2,602 clk cycles after the request with
+netlist check (r18) BIST ended 2,602 clk cycles after the request with
 STATUS 0x09 (on, done), and a stuck read data bit in one bank macro gave
 0x19 (done, fail).
 
@@ -585,9 +660,9 @@ the keep-out as a placement blockage and a Metal1 to Metal5 obstruction (x from
 2599.1 and y from 1456.4 in ldpc_core). The east 40.32 um are the top's east
 column, whose rows end below the keep-out.
 
-In the r08 layout the keep-out holds no cell, no row and no Metal1 to Metal5
-shape in either level (``make check-layout`` and the GDS read-back). It is
-covered on the upper layers by the supply grid:
+In the r17 layout the keep-out holds no cell, no row and no Metal1 to Metal5
+shape in either level (``make check-layout``, r18). It is covered on the
+upper layers by the supply grid:
 
 * TopMetal1, ldpc_core's supply straps, 4 um wide, running north-south over
   the block's height. Six VDD_DEC and six VSS straps cross the keep-out,
@@ -704,71 +779,95 @@ and power analysis.
   isolation does. That the clamps hold every output of u_core low is covered
   by the decoder-off netlist simulation (``make decoder-off``).
 
-``make views`` gathers the views of release 1.2 from the ECO'd top in
-build/views, and ``make views VIEWS_RELEASE=1.1`` those of release 1.1 in
-build/views_1.1; ldpc_core's are the same in both. In the release run r12,
-rebuilt from a clean checkout, each set was read back against that run's
-sign-off: 24 of 24 read-backs pass for each release, and the stand-alone SDC
-files agree with sign-off within 0.1 ps (1.2) and 1.1 ps (1.1).
+``make views`` gathers the views of release 1.3 in build/views. In the
+release run r18 all 24 read-backs passed, the stand-alone SDC files agreed
+with sign-off within 2 ps, and ``make views-fault`` failed every read-back on
+its bad input. Releases 1.1 and 1.2 had 24 of 24 each in r12.
 
 
-Status at releases 1.1 and 1.2
-==============================
+Status at release 1.3
+=====================
 
-Release 1.1 is the layout of r10: ldpc_core as in release 1.0, and the top
-with its clock tree balanced against the block's mean register. Release 1.2
-is the top of 1.1 with UNCORRECTED added by a functional ECO (doc/eco.rst,
-r11). r12 is ``make signoff RELEASE=1`` from a clean checkout of 555c819 with
-an empty build folder: it rebuilt both levels and the ECO'd top, ran sign-off
-whole under the release bars on all three, every own check on both tops, and
-``make views`` for each release.
+Release 1.3 lowers ldpc_core's power. ldpc_core has 13 clock gates, its SRAM
+clock tree is rebuilt to the leads that the specification derives, and its
+scan chains are grouped by clock-gate branch. UNCORRECTED, which release 1.2
+added to the top by a functional ECO (doc/eco.rst, r11), is now part of the
+register file's RTL, and the top is built by its own flow like ldpc_core.
+Releases 1.1 and 1.2 were signed off together in r12
+(runs/r12-release-1.1-1.2.rst).
 
-.. list-table:: Results under the release bars (r12)
+r17 signed off both levels with ``--record``. ldpc_core ran in ``make
+signoff RECORD=1`` from a clean clone of cee6900 with an empty build folder.
+The top ran from a clean clone of 388b288, which recalibrates the top's clock
+chain sizing, with r17's ldpc_core build and sign-off folder copied in. The
+own checks are those of the release run r18, ``make signoff RELEASE=1`` from
+a clean checkout of 2a32432, which rebuilt the same layout.
+
+.. list-table:: Sign-off of release 1.3 (r17)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
    * - figure
      - ldpc_core
-     - top, 1.1
-     - top, 1.2
+     - top
    * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF OPEN, 29 passed, open: mutants
    * - setup, slow
-     - +0.488 ns
-     - +0.901 ns
-     - +0.901 ns
+     - +0.433 ns
+     - +0.773 ns
+   * - recovery, slow
+     - +0.304 ns
+     - +2.064 ns
    * - hold, fast
-     - +0.100 ns
-     - +0.142 ns
-     - +0.127 ns
+     - +0.105 ns
+     - +0.110 ns
    * - power, workload
-     - 268.9 mW
-     - 270.4 mW
-     - 270.5 mW
+     - 182.9 mW (268.9 mW in release 1.2, r12)
+     - 184.5 mW (270.5 mW in release 1.2, r12)
    * - IR at peak, sign-off
-     - 0.10%, 0.10%
-     - 0.06%, 0.83%, 0.81%
-     - 0.06%, 0.83%, 0.81%
-   * - flat timing, own
+     - VDD_DEC 0.10%, VSS 0.10%
+     - VDD 0.07%, VDD_DEC 0.57%, VSS 0.55%
+   * - mutants caught
+     - 28 of 30, control 16 of 20
+     - 25 of 30 (bar 26), control 18 of 20
+   * - flat timing, own (r18)
      -
-     - setup +0.559, hold +0.074 ns
-     - setup +0.559, hold +0.074 ns
+     - setup +0.583 ns, hold +0.094 ns
+
+Under the release bars (r18) ldpc_core is SIGNOFF PASS and the top SIGNOFF
+FAIL on its mutants alone, and the summary is SIGNOFF SUMMARY FAIL with 29
+pass and 2 fail, both of them the top's mutants. Every own check passed in
+r18:
+
+* scan shift through all 18 chains (15,028 flops), and a cut chain fails;
+* decoder-off simulation, 20,183 clk cycles with no unknown, 8 frames;
+* netlist BIST, pass 2,602 clk cycles after the request;
+* flat timing, setup +0.583 ns and hold +0.094 ns;
+* IR maps at 1.25 times peak, VDD_DEC over both levels 0.46%, VDD 0.18%;
+* layout checks, 18 of 18;
+* SRAM timing, every SRAM clock pin within its lead window (1.186 to
+  1.488 ns at slow, 0.462 to 0.696 ns at fast), 25 of the 4,848 SRAM inputs
+  on delay cells (limit 70), hold into the SRAMs +0.145 ns at fast;
+* clock balance, top clk against ldpc_core +0.053, -0.028 and -0.047 ns at
+  slow, typ and fast (bound 0.06 ns);
+* power by group, 182.86 mW summed, equal to sign-off's figure.
+
+The SRAM clock lead that releases 1.0 to 1.2 left open (0.40 to 0.50 ns at
+slow, 707 SRAM inputs on delay cells, r12) is closed by the rebuilt SRAM
+tree.
 
 What is not signed off
 ----------------------
 
-* The SRAM clock pins lead their registers by 0.40 to 0.50 ns at slow and
-  0.17 to 0.27 ns at fast (r08, again in r12), not the planned 0.6 ns (row
-  sram_clock_lead). Setup and hold at the macro pins pass at both corners
-  (hold into the SRAMs +0.095 ns at fast, ``make sram-timing``), with 707 of
-  the 4,848 SRAM inputs driven by hold delay cells. The row stays open as a
-  departure from the plan.
-* Twelve mutants of sign-off's draw survive its bench (listed in
-  runs/r08-outline-and-closure.rst), and the same six at the ECO'd top. Eight
-  need a faulty memory cell, which the top-level bench cannot plant, and the
-  unit bench catches them. Four are equivalent.
-* The top's sign-off IR still draws ldpc_core's current at one node; its
+* The top's mutant draw catches 25 of 30, one short of its bar of 26 (r17,
+  again in r18). Survivor 14 inverts the held value of decision_q[647]. The
+  gated decision register loads only with dec_wr_en, and the 18 writes that
+  always follow that symbol's in a phase flip the bit back, so no input can
+  show the mutant. The other four survivors are those of release 1.2: three
+  BIST fail flags that need a faulty SRAM cell, which the top-level bench
+  cannot plant, and one BIST start condition. ldpc_core's draw passes its
+  bar (28 of 30).
+* The top's sign-off IR still draws ldpc_core's current at one node. Its
   figures pass the top's share of 1.2%, and the hand-off IR maps are the
   block-feed mesh's.

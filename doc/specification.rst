@@ -886,6 +886,14 @@ VDD_DEC at 1.25 x peak, own (r12)  0.15%      0.49%, mesh      0.64%        2.0%
 The IR maps do not solve ldpc_core's VSS grid, so VSS over both levels at
 1.25 times peak rests on sign-off's block figure.
 
+In release 1.3 the clock gates bring ldpc_core to 182.9 mW at peak (r17), so
+its pins carry 152.4 mA on each rail, 0.071 to 3.657 mA a pin on VDD_DEC and
+0.555 to 3.609 mA on VSS (IR maps of r18). Sign-off reads 0.10% on both of
+ldpc_core's rails, and 0.57% on VDD_DEC and 0.55% on VSS at the top with the
+block on one node, 0.66% on VDD_DEC over both levels (r17). At 1.25 times
+peak the top reads 0.33% on the block-feed mesh on both rails (3.92 mV on
+VDD_DEC, 3.93 mV on VSS), and VDD_DEC over both levels 0.46% (r18).
+
 Port budgets
 ------------
 

@@ -32,7 +32,26 @@ r11    a186428     top, ECO        sign-off       +0.901   0.000    +0.127  0   
 r12    555c819     ldpc_core       sign-off       +0.489   0.000    +0.100  0         0    112,812, 1.85 mm2   r12-release-1.1-1.2
 r12    555c819     lawsonite_ldpc  sign-off       +0.901   0.000    +0.142  0         0    1,824, 0.029 mm2    r12-release-1.1-1.2
 r12    555c819     top, ECO        sign-off       +0.901   0.000    +0.127  0         0    1,931, 0.031 mm2    r12-release-1.1-1.2
+r13    934cb5a     ldpc_core       sign-off       +0.488   0.000    +0.100  0         0    112,812, 1.85 mm2   r13-checkpoint
+r13    934cb5a     lawsonite_ldpc  sign-off       +0.935   0.000    +0.124  0         0    1,919, 0.031 mm2    r13-checkpoint
+r14    934cb5a     ldpc_core       baseline       \-       \-       \-      \-        \-   268.9 mW            r14-baseline
+r15    (trials)    ldpc_core       routing        met      0.000    met     0         0    113,145, 1.84 mm2   r15-clock-gating
+r15    b405656     ldpc_core       sign-off       +0.251   0.000    +0.105  0         0    113,145, 1.84 mm2   r15-clock-gating
+r15    b405656     lawsonite_ldpc  sign-off       +0.658   0.000    +0.115  0         0    2,014, 0.032 mm2    r15-clock-gating
+r17    cee6900     ldpc_core       sign-off       +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r17-release-layout
+r17    388b288     lawsonite_ldpc  sign-off       +0.773   0.000    +0.110  0         0    2,001, 0.032 mm2    r17-release-layout
+r18    2a32432     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r18-release-1.3
+r18    2a32432     lawsonite_ldpc  release        +0.773   0.000    +0.110  0         0    2,001, 0.032 mm2    r18-release-1.3
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
+
+Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
+ldpc_core unchanged, ``make signoff RECORD=1`` from a clean clone (both
+SIGNOFF PASS). r14 is the power and SRAM-lead baseline on r13's sign-off
+folder. r15 holds the clock-gating trials and the whole sign-off of their
+layout. r17 is the whole sign-off of both levels with ``--record`` on the
+release layout, and r18 ``make signoff RELEASE=1`` from a clean checkout:
+ldpc_core SIGNOFF PASS, the top SIGNOFF FAIL on its mutant draw alone, every
+own check PASS, then ``make views`` with 24 of 24 read-backs.
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and
