@@ -74,9 +74,17 @@ ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/r
 # Scripts that only the top's stages source
 LEVEL_SCRIPTS_ldpc_core      := flow/ldpc_core/sram_lead.tcl
 LEVEL_SCRIPTS_lawsonite_ldpc := flow/common/port_margin.tcl flow/lawsonite_ldpc/balance.tcl flow/common/clock_delay.tcl
-CORE_INSERTION := $(CORE_ABSTRACT)/ldpc_core_slow.insertion $(CORE_ABSTRACT)/ldpc_core_fast.insertion
+CORE_INSERTION := $(CORE_ABSTRACT)/ldpc_core_slow.insertion $(CORE_ABSTRACT)/ldpc_core_typ.insertion \
+                  $(CORE_ABSTRACT)/ldpc_core_fast.insertion
 export CORE_INSERTION_SLOW := $(CORE_ABSTRACT)/ldpc_core_slow.insertion
+export CORE_INSERTION_TYP  := $(CORE_ABSTRACT)/ldpc_core_typ.insertion
 export CORE_INSERTION_FAST := $(CORE_ABSTRACT)/ldpc_core_fast.insertion
+
+# The top's clock balance trim between routing and the ECO stage
+TRIM_SCRIPTS := flow/lawsonite_ldpc/trim.tcl flow/lawsonite_ldpc/balance.tcl flow/common/clock_delay.tcl \
+                flow/common/port_margin.tcl flow/common/route_settings.tcl
+ECO_STAGE_BEFORE_ldpc_core      := route
+ECO_STAGE_BEFORE_lawsonite_ldpc := trim
 
 # The routed database after the ECO stage, which every view is made from
 ROUTED_DB_ldpc_core      := $(BUILD)/ldpc_core/eco/ldpc_core.odb
@@ -173,14 +181,14 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route.sum
 	@cat $$(@D)/summary.rpt
 	@touch $$@
 
-$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/done FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
 
 $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
 	@echo "ECO of $(1)"
 	$$(call stage_record,$$(@D))
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/route/$(1).odb \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/$(1).odb \
 	  $$(call pnr_run,flow/common/eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/eco.rpt
 	@touch $$@
@@ -226,6 +234,25 @@ image-$(1): $(BUILD)/$(1)/image/done
 endef
 
 $(foreach level,ldpc_core lawsonite_ldpc,$(eval $(call level_stages,$(level))))
+
+# CLOCK BALANCE TRIM
+# The top's buffer into the block's clock pin is sized on the routed top,
+# where the levels' balance is measured on extracted parasitics.
+$(BUILD)/lawsonite_ldpc/trim.sum: $(BUILD)/lawsonite_ldpc/route/done FORCE
+	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(TRIM_SCRIPTS) $(CORE_INSERTION) $(CORE_LIB_TYP) $(TOOL_FILES))
+
+$(BUILD)/lawsonite_ldpc/trim/done: $(BUILD)/lawsonite_ldpc/trim.sum
+	@rm -rf $(@D); mkdir -p $(@D)
+	@echo "clock balance trim of lawsonite_ldpc"
+	$(call stage_record,$(@D))
+	@FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) \
+	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb \
+	  $(call pnr_run,flow/lawsonite_ldpc/trim.tcl,$(@D)/trim.log)
+	@cat $(@D)/trim.rpt
+	@touch $@
+
+trim-lawsonite_ldpc: $(BUILD)/lawsonite_ldpc/trim/done
+.PHONY: trim-lawsonite_ldpc
 
 # BLOCK VIEWS
 # The abstract and one timing view a corner, each corner in a session of its

@@ -37,23 +37,38 @@ write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
 # The view publishes the latest register's delay (max_clock_tree_path). The
 # mean, which the level above balances its own registers against, goes into
 # a file of its own, midway between the early and late arrival as the flow
-# measures its trees.
-set latencies {}
-set midpoints {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"] {
-    with_output_to_variable text {report_arrival -digits 4 $pin}
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        lappend latencies $late
-        lappend midpoints [expr {($early + $late) / 2.0}]
+# measures its trees. The mean is also given against the transition at the
+# clock pin, since a buffer at the level above slows the block's first stage
+# by up to a few tens of picoseconds at slow against the ideal edge.
+proc mean_insertion {} {
+    set latencies {}
+    set midpoints {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"] {
+        with_output_to_variable text {report_arrival -digits 4 $pin}
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend latencies $late
+            lappend midpoints [expr {($early + $late) / 2.0}]
+        }
     }
+    return [list [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}] \
+                [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+                [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
 }
-set mean_late [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set mean_mid [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
+
+lassign [mean_insertion] mean_mid mean_late latest registers
 puts [format "insertion delay of clk at %s: mean %.3f ns, latest %.3f ns over %d registers" $corner \
-          $mean_late [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+          $mean_late $latest $registers]
 set insertion [open $results/${level}_$corner.insertion w]
 puts $insertion [format "clk %s mean %.4f late %.4f latest %.4f registers %d" $corner $mean_mid $mean_late \
-                     [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
+                     $latest $registers]
+
+set by_transition {}
+foreach transition {0.00 0.05 0.10 0.15 0.20 0.30} {
+    set_input_transition $transition [get_ports clk]
+    lappend by_transition $transition [format %.4f [lindex [mean_insertion] 0]]
+}
+set_input_transition 0 [get_ports clk]
+puts $insertion "clk $corner mean_by_transition $by_transition"
 close $insertion
 
 # LAYOUT VIEW

@@ -26,22 +26,17 @@ detailed_placement
 # The single-load chain ahead of them is shortened, one buffer at a time,
 # while that brings the two levels' means closer at both corners. A buffer
 # slows more from fast to slow than the block's tree, which is partly wire,
-# so the corners are balanced together, not each exactly.
+# so the corners are balanced together, not each exactly. The routed top is
+# measured again and trimmed after routing (trim.tcl).
 source flow/common/clock_delay.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/lawsonite_ldpc/balance.tcl
 
-# The estimate here reads the top later against the block than the extracted
-# balance check does, by 0.045 to 0.073 ns at slow and 0.015 to 0.026 ns at
-# fast in the release 1.3 layouts, so it aims that far late. With 0.055 and
-# 0.018 the clean build of cee6900 came out at -0.060 ns at fast.
-set estimate_offset [dict create slow 0.072 fast 0.026]
-
 set skew [level_skew]
 puts [format "top against block before: %.3f ns at slow, %.3f ns at fast" [dict get $skew slow] [dict get $skew fast]]
 set chain_removed 0
-while {[dict get $skew slow] > [dict get $estimate_offset slow] && [dict get $skew fast] > [dict get $estimate_offset fast]} {
+while {[dict get $skew slow] > 0.0 && [dict get $skew fast] > 0.0} {
     set chain [chain_buffers]
     if {![llength $chain]} {
         break
@@ -65,12 +60,12 @@ while {[dict get $skew slow] > [dict get $estimate_offset slow] && [dict get $sk
 puts [format "top against block after %d buffers removed: %.3f ns at slow, %.3f ns at fast" $chain_removed \
           [dict get $skew slow] [dict get $skew fast]]
 
-set chain_resized [resize_chain {estimate_parasitics -placement}]
+set chain_resized [resize_chain [chain_buffers] {estimate_parasitics -placement}]
 detailed_placement
 estimate_parasitics -placement
 set skew [level_skew]
-puts [format "top against block after %d buffers resized: %.3f ns at slow, %.3f ns at fast" $chain_resized \
-          [dict get $skew slow] [dict get $skew fast]]
+puts [format "top against block after %d buffers resized: %.3f ns at slow, %.3f ns at fast" \
+          [llength $chain_resized] [dict get $skew slow] [dict get $skew fast]]
 
 # aclk's tree is built apart and comes out far earlier. Its root is delayed,
 # one buffer at a time, until its registers meet the mean of the clk
