@@ -341,7 +341,7 @@ RTL of 8508888) was reviewed by a reviewer with no part in it, who had the
 requirements, the plan, the released RTL and a gated layout. The reviewer ran
 the released and the gated RTL side by side with every output, bank,
 partial-product memory and decision write port compared in every cycle: the
-nine tests of the locked bench in two states (191,000 cycles) and from an
+nine tests of the bench in two states (191,000 cycles) and from an
 unknown state in four, and random stress of 12 seeds of 300,000 to 400,000
 cycles with power cycles in either phase and with a frame held in the
 serializer, resets at any cycle, drains, flushes, port-enable drops,
