@@ -18,14 +18,16 @@ check-pins: finish-ldpc_core finish-lawsonite_ldpc $(BUILD)/ldpc_core/abstract/d
 	exit $$status
 
 # Three faults on scratch copies of the top's DEF: out_data[20] moved by one
-# track, in_valid on Metal4 and out_last removed. Each must fail the check.
-check-pins-fault: finish-lawsonite_ldpc
+# track, in_valid on Metal4 and out_last removed; and one on a copy of its
+# abstract LEF: in_data[31] 0.02 um wider. Each must fail the check.
+check-pins-fault: finish-lawsonite_ldpc $(BUILD)/lawsonite_ldpc/abstract/done
 	@rm -rf $(PIN_SCRATCH); mkdir -p $(PIN_SCRATCH)
-	@python3 tests/pins/plant_fault.py --def $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def --out $(PIN_SCRATCH)
+	@python3 tests/pins/plant_fault.py --def $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --lef $(BUILD)/lawsonite_ldpc/abstract/lawsonite_ldpc.lef --out $(PIN_SCRATCH)
 	@status=0; \
-	for fault in moved layer missing; do \
+	for fault in moved.def layer.def missing.def size.lef; do \
 	  if python3 scripts/pin_table.py check --level lawsonite_ldpc --table $(PIN_TABLE_lawsonite_ldpc) \
-	      --view $(PIN_SCRATCH)/$$fault.def > $(PIN_SCRATCH)/$$fault.log 2>&1; then \
+	      --view $(PIN_SCRATCH)/$$fault > $(PIN_SCRATCH)/$$fault.log 2>&1; then \
 	    echo "FAIL fault $$fault passed the pin check"; status=1; \
 	  elif grep -q "^FAIL lawsonite_ldpc" $(PIN_SCRATCH)/$$fault.log; then \
 	    echo "PASS fault $$fault caught: $$(grep -m 1 '^     ' $(PIN_SCRATCH)/$$fault.log | sed 's/^ *//')"; \

@@ -3,7 +3,7 @@
 # parasitics of both levels, the chip's constraints for each mode, the power
 # intent and the IR maps. Every view is then read back by another program than
 # the one that wrote it, and readback.txt holds the verdicts.
-VIEWS_RELEASE := 1.3
+VIEWS_RELEASE := 1.3.1
 VIEWS_THREADS ?= 4
 STA           ?= sta
 OPENROAD      ?= openroad
@@ -215,10 +215,14 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	@$(call readback,lef_lawsonite_ldpc,lawsonite_ldpc.lef,python3 scripts/views_lef.py check \
 	  --lef $(VIEWS)/lawsonite_ldpc.lef --level lawsonite_ldpc --netlist $(VIEWS)/lawsonite_ldpc.v \
 	  --supply VDD VDD_DEC VSS --supply-layer TopMetal2 --taps $(VIEWS_TAPS) --keepout $(VIEWS_KEEPOUT_UM) \
-	  --def $(VIEWS_DEF_lawsonite_ldpc) > $(VIEWS)/readback/lef_lawsonite_ldpc.log 2>&1)
+	  --def $(VIEWS_DEF_lawsonite_ldpc) > $(VIEWS)/readback/lef_lawsonite_ldpc.log 2>&1 \
+	  && python3 scripts/pin_table.py check --level lawsonite_ldpc --table $(PIN_TABLE_lawsonite_ldpc) \
+	  --view $(VIEWS)/lawsonite_ldpc.lef >> $(VIEWS)/readback/lef_lawsonite_ldpc.log 2>&1)
 	@$(call readback,lef_ldpc_core,ldpc_core.lef,python3 scripts/views_lef.py check \
 	  --lef $(VIEWS)/ldpc_core.lef --level ldpc_core --netlist $(VIEWS)/ldpc_core.v \
-	  --supply VDD_DEC VSS --supply-layer TopMetal1 > $(VIEWS)/readback/lef_ldpc_core.log 2>&1)
+	  --supply VDD_DEC VSS --supply-layer TopMetal1 > $(VIEWS)/readback/lef_ldpc_core.log 2>&1 \
+	  && python3 scripts/pin_table.py check --level ldpc_core --table $(PIN_TABLE_ldpc_core) \
+	  --view $(VIEWS)/ldpc_core.lef >> $(VIEWS)/readback/lef_ldpc_core.log 2>&1)
 
 	$(foreach level,ldpc_core lawsonite_ldpc,$(call liberty_readback,$(level)))
 	$(foreach level,ldpc_core lawsonite_ldpc,$(call spef_readback,$(level)))
@@ -260,7 +264,8 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	   echo "         clamp instance and isolation cell looked up, and the supply ports against the LEF's supply pins"; \
 	   echo "lef      pins with use and layer against the netlist's ports; VDD, VDD_DEC and VSS of the top on"; \
 	   echo "         TopMetal2 at the power sources of $(VIEWS_TAPS); no Metal1 to Metal5 obstruction or pin in"; \
-	   echo "         the $(VIEWS_KEEPOUT_UM) x $(VIEWS_KEEPOUT_UM) um keep-out, which must equal the layout's blockages"; \
+	   echo "         the $(VIEWS_KEEPOUT_UM) x $(VIEWS_KEEPOUT_UM) um keep-out, which must equal the layout's blockages;"; \
+	   echo "         every pin's name, layer, centre and size against the level's pin table (flow/LEVEL/pins.csv)"; \
 	   echo "liberty  the timer reads each corner; name, voltage and temperature of its corner, pins against the LEF,"; \
 	   echo "         insertion delay (clock-tree path at the least input slew, fast/typ/slow) rising with the corner"; \
 	   echo "spef     design, nets and capacitance unit of each corner against sign-off's own files"; \

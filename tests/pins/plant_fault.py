@@ -3,7 +3,9 @@ import argparse
 import re
 import sys
 
-# One planted fault a copy of the DEF, each in the PINS section only
+# One planted fault in each copy of the DEF, each in the PINS section only,
+# and one in a copy of the LEF
+LEF_FAULT = ("size", "in_data[31]")
 FAULTS = {
     "moved": "out_data[20]",
     "layer": "in_valid",
@@ -25,6 +27,7 @@ def pin_block(lines, port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
+    parser.add_argument("--lef")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     with open(arguments.design) as design:
@@ -52,6 +55,26 @@ def main():
         with open("%s/%s.def" % (arguments.out, fault), "w") as out:
             out.writelines(copy)
         print("planted %s on %s" % (fault, port))
+
+    # The LEF pin's first rectangle 0.02 um wider
+    if arguments.lef:
+        fault, port = LEF_FAULT
+        with open(arguments.lef) as lef:
+            text = lef.read()
+        start = text.find("  PIN %s\n" % port)
+        if start < 0:
+            raise SystemExit("error: no pin %s in the LEF" % port)
+        end = text.index("  END %s\n" % port, start)
+        block = text[start:end]
+        changed = re.sub(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;",
+                         lambda match: "RECT %s %s %.3f %s ;" % (match.group(1), match.group(2),
+                                                                 float(match.group(3)) + 0.02, match.group(4)),
+                         block, count=1)
+        if changed == block:
+            raise SystemExit("error: fault %s changed nothing in pin %s" % (fault, port))
+        with open("%s/%s.lef" % (arguments.out, fault), "w") as out:
+            out.write(text[:start] + changed + text[end:])
+        print("planted %s on %s in the LEF" % (fault, port))
     return 0
 
 
