@@ -327,5 +327,6 @@ include mk/unit.mk
 include mk/power.mk
 include mk/balance.mk
 include mk/pins.mk
+include mk/syndrome.mk
 include tools/equiv.mk
 include mk/signoff.mk
