@@ -387,9 +387,12 @@ rows below are what the review and the layout trials found.
        iteration limit either way (found by the activity probe).
      - low (test)
      - The probe counts the ring updates of every phase and fails on this
-       fault (4,740 timing errors). The locked bench stays as it is.
-     - ``make activity``. Whether another run of the bench catches it was
-       not checked.
+       fault (4,740 timing errors). Every bench run but workload catches it
+       too: their conv and clean frames then run to the limit, so out_status
+       (and STATUS or UNCORRECTED in four runs) differs on the first of them,
+       while the decisions stay right (r21). The bench stays as it is.
+     - ``make syndrome-fault`` (the clean RTL passes all nine runs, the fault
+       fails eight, converge among them) and ``make activity``.
    * - RG-4
      - The tree builder puts each gate at the leaf level of the tree from
        clk and pads the ungated registers to the gated branches: a gate adds
