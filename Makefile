@@ -80,15 +80,17 @@ export CORE_INSERTION_SLOW := $(CORE_ABSTRACT)/ldpc_core_slow.insertion
 export CORE_INSERTION_TYP  := $(CORE_ABSTRACT)/ldpc_core_typ.insertion
 export CORE_INSERTION_FAST := $(CORE_ABSTRACT)/ldpc_core_fast.insertion
 
-# The top's clock balance trim between routing and the ECO stage
+# The top's clock balance trim, after its ECO stage
 TRIM_SCRIPTS := flow/lawsonite_ldpc/trim.tcl flow/lawsonite_ldpc/balance.tcl flow/common/clock_delay.tcl \
-                flow/common/port_margin.tcl flow/common/route_settings.tcl
-ECO_STAGE_BEFORE_ldpc_core      := route
-ECO_STAGE_BEFORE_lawsonite_ldpc := trim
+                flow/common/port_margin.tcl flow/common/route_settings.tcl flow/common/clock_report.tcl \
+                flow/common/timing_report.tcl flow/common/summary.tcl
 
-# The routed database after the ECO stage, which every view is made from
+# The last routed database of each level, which every view is made from: the
+# ECO stage's, and at the top the clock balance trim's after it
+ROUTED_STAGE_ldpc_core      := eco
+ROUTED_STAGE_lawsonite_ldpc := trim
 ROUTED_DB_ldpc_core      := $(BUILD)/ldpc_core/eco/ldpc_core.odb
-ROUTED_DB_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb
+ROUTED_DB_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/trim/lawsonite_ldpc.odb
 
 # The record of each stage: the command, the commit and what was not committed
 define stage_record
@@ -181,19 +183,19 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route.sum
 	@cat $$(@D)/summary.rpt
 	@touch $$@
 
-$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route/done FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/route/$(1).odb $$(sort $$(SDC_FILES_$(1))) $$(ECO_SCRIPTS) $$(LEVEL_SCRIPTS_$(1)) $$(TOOL_FILES))
 
 $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
 	@echo "ECO of $(1)"
 	$$(call stage_record,$$(@D))
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/$(ECO_STAGE_BEFORE_$(1))/$(1).odb \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/route/$(1).odb \
 	  $$(call pnr_run,flow/common/eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/eco.rpt
 	@touch $$@
 
-$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco/done $(if $(filter lawsonite_ldpc,$(1)),$(BUILD)/ldpc_core/finish/done) FORCE
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/$(ROUTED_STAGE_$(1))/done $(if $(filter lawsonite_ldpc,$(1)),$(BUILD)/ldpc_core/finish/done) FORCE
 	$$(call content_stamp,$$@,$$(ROUTED_DB_$(1)) $$(FINISH_SCRIPTS) $$(TOOL_FILES) $(if $(filter lawsonite_ldpc,$(1)),$$(CORE_GDS)))
 
 $(BUILD)/$(1)/finish/done: $(BUILD)/$(1)/finish.sum
@@ -210,12 +212,12 @@ $(BUILD)/$(1)/finish/done: $(BUILD)/$(1)/finish.sum
 	@tail -n 1 $$(@D)/merge_gds.log
 	@touch $$@
 
-$(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/eco/done FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/eco/$(1).def flow/common/image.tcl flow/common/lef.tcl)
+$(BUILD)/$(1)/image.sum: $(BUILD)/$(1)/$(ROUTED_STAGE_$(1))/done FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/$(ROUTED_STAGE_$(1))/$(1).def flow/common/image.tcl flow/common/lef.tcl)
 
 $(BUILD)/$(1)/image/done: $(BUILD)/$(1)/image.sum
 	@rm -rf $$(@D); mkdir -p $$(@D)
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_INPUT=$(BUILD)/$(1)/eco/$(1).def \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_INPUT=$(BUILD)/$(1)/$(ROUTED_STAGE_$(1))/$(1).def \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit flow/common/image.tcl \
 	  > $$(@D)/image.log 2>&1 || { tail -n 20 $$(@D)/image.log; exit 1; }
 	@touch $$@
@@ -238,15 +240,15 @@ $(foreach level,ldpc_core lawsonite_ldpc,$(eval $(call level_stages,$(level))))
 # CLOCK BALANCE TRIM
 # The top's buffer into the block's clock pin is sized on the routed top,
 # where the levels' balance is measured on extracted parasitics.
-$(BUILD)/lawsonite_ldpc/trim.sum: $(BUILD)/lawsonite_ldpc/route/done FORCE
-	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(TRIM_SCRIPTS) $(CORE_INSERTION) $(CORE_LIB_TYP) $(TOOL_FILES))
+$(BUILD)/lawsonite_ldpc/trim.sum: $(BUILD)/lawsonite_ldpc/eco/done FORCE
+	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(TRIM_SCRIPTS) $(CORE_INSERTION) $(CORE_LIB_TYP) $(TOOL_FILES))
 
 $(BUILD)/lawsonite_ldpc/trim/done: $(BUILD)/lawsonite_ldpc/trim.sum
 	@rm -rf $(@D); mkdir -p $(@D)
 	@echo "clock balance trim of lawsonite_ldpc"
 	$(call stage_record,$(@D))
 	@FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) \
-	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/route/lawsonite_ldpc.odb \
+	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb \
 	  $(call pnr_run,flow/lawsonite_ldpc/trim.tcl,$(@D)/trim.log)
 	@cat $(@D)/trim.rpt
 	@touch $@

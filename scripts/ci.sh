@@ -101,6 +101,7 @@ step unit_core bash tests/unit/core/run.sh build/unit/core
 async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
 async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
 async_step activity make activity
+async_step syndrome_fault make syndrome-fault
 wait_steps
 step activity_fault make activity-fault
 
@@ -110,7 +111,8 @@ step activity_fault make activity-fault
 step flow make all THREADS=8
 step check_floorplan make check-floorplan
 step check_layout make check-layout
-open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/eco/summary.rpt
+step check_pins_fault make check-pins-fault
+open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/trim/summary.rpt
 step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
 

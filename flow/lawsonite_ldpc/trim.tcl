@@ -69,16 +69,40 @@ lassign [port_register_slacks] setup_before hold_before
 # TRIM
 # Every size of each buffer between the clock gate and the block's clock pin
 # is timed on the routed parasitics, and the size with the least worst-corner
-# offset stays. Then the changed cell alone is legalized and its nets routed
-# again.
+# offset stays, unless it breaks a slew, load or fanout limit. Then the
+# changed cell alone is legalized and its nets routed again. The stage comes
+# after the ECO stage, whose rerouting moved the top's mean by up to 0.03 ns
+# in a trial, so that nothing is routed after the balance is set.
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+}
+
 set chain [core_chain]
 if {![llength $chain]} {
     error "no buffer between the clock gate and u_core/clk"
 }
-set trimmed [resize_chain $chain {}]
-foreach change $trimmed {
-    lassign $change name original best
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $original]
+set violations_before [limit_violations]
+set trimmed {}
+foreach buffer $chain {
+    set original [[$buffer getMaster] getName]
+    set best $original
+    set best_cost [skew_cost [level_skew]]
+    foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        if {$master eq $original} {
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set cost [skew_cost [level_skew]]
+        if {$cost < $best_cost - 0.002 && [limit_violations] <= $violations_before} {
+            set best $master
+            set best_cost $cost
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $original]
+    if {$best ne $original} {
+        lappend trimmed [list [$buffer getName] $original $best]
+    }
 }
 puts $record "chain          [join [lmap buffer $chain {$buffer getName}] { }]"
 
@@ -158,6 +182,8 @@ puts $record [format "worst corner   %.4f ns before, %.4f ns after" [skew_cost $
 puts $record [format "port registers setup %.3f ns slow, hold %.3f ns fast before; setup %.3f, hold %.3f after" \
                   $setup_before $hold_before $setup_after $hold_after]
 puts $record "              (hold with the port registers' extra 0.1 ns of hold uncertainty)"
+puts $record [format "limits         %d slew, capacitance and fanout violations before, %d after" \
+                  $violations_before [limit_violations]]
 puts $record "overflow       $overflow"
 puts $record "router DRC     $router_violations"
 puts $record "antennas       $antenna_violations"
@@ -167,6 +193,12 @@ if {$overflow > 0 || $router_violations > 0 || $antenna_violations > 0} {
         $antenna_violations antenna violations"
 }
 
+# REPORTS
+source flow/common/clock_report.tcl
+source flow/common/timing_report.tcl
+source flow/common/summary.tcl
+
 # CHECKPOINT
 write_db $results/lawsonite_ldpc.odb
 write_def $results/lawsonite_ldpc.def
+write_verilog $results/lawsonite_ldpc.v
