@@ -460,7 +460,7 @@ the chip sees one known load and drive at each pin. Signals use Metal1 to
 Metal5 and the grids Metal5 to TopMetal2. The top has 259 signal pins and the
 three supply pins at the taps.
 
-.. list-table:: Pin sides and positions (r17)
+.. list-table:: Pin sides and positions of releases 1.0 to 1.2 and 1.3.1
    :header-rows: 1
    :widths: 8 14 44 34
 
@@ -471,15 +471,15 @@ three supply pins at the taps.
    * - west
      - Metal3
      - in_valid, in_ready, in_data[47:0], in_last
-     - y 217.6 to 298.2
+     - y 216.7 to 274.7
    * - east
      - Metal3
      - out_valid, out_ready, out_data[47:0], out_last, out_status[4:0]
-     - y 812.3 to 1092.0, below the keep-out
+     - y 807.2 to 853.4, below the keep-out
    * - south
      - Metal2, Metal4
-     - s_axi_* that the block reads or drives, irq at x 1282.6
-     - x 964.8 to 1385.3, bresp and rresp at x 1499.5 to 1501.4
+     - s_axi_* that the block reads or drives, irq at x 1239.4
+     - x 954.2 to 1358.4, bresp and rresp at x 1505.3 to 1507.2
    * - south
      - Metal2, Metal4
      - the 22 unread inputs s_axi_awaddr[1:0], s_axi_araddr[1:0],
@@ -488,21 +488,28 @@ three supply pins at the taps.
    * - south
      - Metal2
      - aclk, aresetn, clk, pwr_ack, pwr_req, pwr_good, rst_n
-     - x 1154.9, 1475.5, 1484.2, 1498.6, 1497.6, 1503.4, 1522.6
+     - x 1150.1, 1447.7, 1454.4, 1469.8, 1470.7, 1474.6, 1495.7
    * - south
      - Metal2, Metal4
      - test_mode, scan_en, scan_in[17:0], scan_out[17:0]
-     - test_mode at x 1799.0. scan_en and scan_in[6:0], [15:10] at x 2309.8
+     - test_mode at x 1679.0. scan_en and scan_in[6:0], [15:10] at x 2309.8
        to 2315.5, scan_in[9:7] at 2708.2 to 2709.1, scan_in[17:16] at
-       2987.5. scan_out[15:0] at x 2381.8 to 2390.4, scan_out[17:16] at
-       1499.5 to 1500.5
+       2987.5. scan_out[15:0] at x 2361.6 to 2371.2, scan_out[17:16] at
+       1506.2 to 1507.2
 
-The top's floorplan stage places the signal pins anew on every build, each
-group within its side and span above. Release 1.3's top is built by its own
-flow, so its pins are not those of releases 1.0 to 1.2 (r08), and 218 of the
-259 moved, out_data[20] the most at 283 um. The chip must take the pins from
-the LEF of the release that it integrates. The taps are fixed and did not
-move.
+Each pin's layer, centre and size is in flow/lawsonite_ldpc/pins.csv, which
+scripts/pin_table.py wrote from release 1.2's LEF. The floorplan places every
+pin from that table, and ``make check-pins`` holds the final DEF and the
+abstract LEF to it within 0.005 um (the views' LEF is held to it by ``make
+views``). ldpc_core's pins are held the same way by flow/ldpc_core/pins.csv.
+
+Release 1.3 moved the top's pins, which is a fault of that release. Its
+floorplan stage placed the signal pins anew, each group only held to its side
+and span, so 218 of the 259 pins moved against releases 1.0 to 1.2,
+out_data[20] the most at 283 um. Release 1.3.1 puts every pin back: the pins
+of releases 1.0 to 1.2 and 1.3.1 are the same, and a chip that integrated
+release 1.2 takes release 1.3.1 without rerouting its pins. The taps never
+moved. No later release moves a pin unless its own change asks for it.
 
 The unread AXI inputs still need a driven level from the chip.
 
