@@ -18,7 +18,7 @@ lawsonite_ldpc,power_mw,184.47
 lawsonite_ldpc,setup_slack_ns,0.773196
 lawsonite_ldpc,synth_cells,1343
 lawsonite_ldpc,timed_endpoints,2169
-lawsonite_ldpc,wire_length_um,102589
+lawsonite_ldpc,wire_length_um,117112
 lawsonite_ldpc_eco,bench_check_units,3
 lawsonite_ldpc_eco,bench_cycles,43750
 lawsonite_ldpc_eco,bench_iteration_cycles,700
