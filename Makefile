@@ -330,5 +330,6 @@ include mk/power.mk
 include mk/balance.mk
 include mk/pins.mk
 include mk/syndrome.mk
+include mk/formal.mk
 include tools/equiv.mk
 include mk/signoff.mk
