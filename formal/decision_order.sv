@@ -147,4 +147,21 @@ module decision_order (
         even_at_copy: assert (!(copy && odd_writes));
     end
 
+    // The count behind it: 18 writes follow symbol 161's before the phase ends.
+    reg [4:0] writes_after = 5'd0;
+
+    always @(posedge clk) begin
+        if (dec_wr_en) begin
+            writes_after <= (dec_wr_index == 8'd161) ? 5'd0 : writes_after + {4'd0, writes_after != 5'd31};
+        end
+    end
+
+`ifndef COPY_RULE_ONLY
+    always @(*) begin
+        if (vn_done) begin
+            eighteen_at_done: assert (writes_after == 5'd18);
+        end
+    end
+`endif
+
 endmodule

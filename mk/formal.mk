@@ -20,7 +20,8 @@ MUTANT_PROOFS := mbist_miter:proof bist_start: flush_miter:proof flush_hold:proo
 MUTANT_FAULTS := mbist_miter:no_start_rule:outputs_equal \
                  flush_miter:no_flush_rule:outputs_equal \
                  flush_hold:no_test_rule:flush_never_falls \
-                 decision_order:odd_writes:even_at_copy \
+                 decision_order:odd_writes:eighteen_at_done \
+                 decision_order:odd_writes_copy:even_at_copy \
                  decision_miter:no_order_rule:serializer_same \
                  decision_miter:no_scan_rule:decision_647
 
