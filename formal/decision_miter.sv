@@ -83,7 +83,8 @@ module decision_miter (
     end
 
     // SCAN SHIFT OFF
-    // In scan shift the decision gate opens every cycle; the decoder is not in use then.
+    // The chains are stitched after synthesis, so the RTL does not describe
+    // shift. With scan_en high the decision gate opens in every cycle.
 `ifndef NO_SCAN_RULE
     always @(*) begin
         assume (!scan_en);

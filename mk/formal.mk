@@ -62,9 +62,9 @@ mutant-proofs-fault: mutant-copies
 	  read word seconds < $$dir.result; \
 	  if [ "$$word" = FAIL ] && grep -q "failed assertion .*\.$$assertion " $$dir.log; then \
 	    step=$$(sed -n "s/.*failed assertion .*\.$$assertion .* step \([0-9]*\).*/\1/p" $$dir.log | head -n 1); \
-	    printf 'PASS  %-15s %-14s fails at %s, step %s (%s s)\n' $$file $$task $$assertion $$step $$seconds; \
+	    printf 'PASS  %-15s %-16s fails at %s, step %s (%s s)\n' $$file $$task $$assertion $$step $$seconds; \
 	  else \
-	    printf 'FAIL  %-15s %-14s ended %s, not a failure of %s\n' $$file $$task "$$word" $$assertion; \
+	    printf 'FAIL  %-15s %-16s ended %s, not a failure of %s\n' $$file $$task "$$word" $$assertion; \
 	    status=1; tail -n 5 $$dir.log; \
 	  fi; \
 	done; \
