@@ -338,12 +338,40 @@ block's tree, which is partly wire, so the corners are balanced together.
      - 0.988
      - 1.434
      - 2.271
+   * - ldpc_core, clk (14,763), release 1.3.1 (r22)
+     - 1.012
+     - 1.457
+     - 2.235
+   * - top, clk (44), release 1.3.1 (r22)
+     - 0.964
+     - 1.431
+     - 2.284
+   * - top against ldpc_core, release 1.3.1
+     - -0.048
+     - -0.026
+     - +0.048
+   * - top, aclk (221), release 1.3.1 (r22)
+     - 0.995
+     - 1.445
+     - 2.288
 
 Each figure is the mean of the early and late arrival with the constraints'
 derates. ``make clock-balance`` fails beyond 0.06 ns between the levels on
 clk. The top's registers behind its data inputs are also repaired with 0.1 ns
 more hold margin than the constraints ask (flow/common/port_margin.tcl), so
 that hold holds whichever level's registers the chip times the ports against.
+
+Since release 1.3.1 the balance is set on the routed top. ldpc_core's views
+give its mean insertion delay against the transition at its clk pin
+(``mean_by_transition`` in each .insertion file), since the top's buffer
+slows the block's first stage by about 0.04 ns at slow against an ideal
+edge. The top's clock-tree stage aims at zero with that table, and a trim
+stage after the ECO stage measures the levels at slow, typical and fast on
+extracted parasitics and sizes the buffer between the top's clock gate and
+ldpc_core's clk pin (flow/lawsonite_ldpc/trim.tcl). Its measure reads the
+top 0.004 ns earlier against the block than ``make clock-balance`` at each
+corner (r19). The 0.09 ns between slow and fast comes from the top's
+register chain, which that one buffer cannot take back.
 
 In release 1.3 the registers of both levels see the clock about 0.67 ns later
 at slow than in releases 1.0 and 1.1, because of the clock gates and the SRAM
@@ -433,16 +461,16 @@ from the clock pin. The stand-alone SDC of each mode names the reference:
 
 In a flat session of both levels the same helper picks an ldpc_core register
 for clk, since the block's registers outnumber the top's. The two references
-differ by the top-against-ldpc_core row above, at most 0.053 ns in release
-1.3, and the port registers' extra 0.1 ns of hold margin covers it. Flat
+differ by the top-against-ldpc_core row above, at most 0.048 ns in release
+1.3.1 (0.053 ns in 1.3), and the port registers' extra 0.1 ns of hold margin covers it. Flat
 timing met in every mode with the block's reference (setup +0.583 ns, hold
-+0.094 ns, r18).
++0.094 ns, r18 and r22).
 
 The chip drives the block's clk and aclk pins, which are sinks that receive
 the clock earlier than the reference registers by the published insertion
 delay: the top's own 44 clk registers' mean in the views session (0.993,
-1.465 and 2.341 ns at fast, typ and slow, r17), with ldpc_core's registers
-within 0.053 ns of it (r18). The chip therefore clocks its own flops on the
+1.469 and 2.338 ns at fast, typ and slow in release 1.3.1, r22), with
+ldpc_core's registers within 0.048 ns of it. The chip therefore clocks its own flops on the
 stream and AXI interfaces that much after its arrival at the clk pin, and any
 difference comes out of the port budgets. The clk and aclk figures differ by less than
 the spread of ldpc_core's register latency, so the chip can drive both pins
@@ -786,94 +814,85 @@ and power analysis.
   isolation does. That the clamps hold every output of u_core low is covered
   by the decoder-off netlist simulation (``make decoder-off``).
 
-``make views`` gathers the views of release 1.3 in build/views. In the
-release run r18 all 24 read-backs passed, the stand-alone SDC files agreed
-with sign-off within 2 ps, and ``make views-fault`` failed every read-back on
-its bad input. Releases 1.1 and 1.2 had 24 of 24 each in r12.
+``make views`` gathers the views of release 1.3.1 in build/views. In the
+release run r22 all 24 read-backs passed, the LEF read-backs now including
+each pin against the level's pin table, and ``make views-fault`` failed
+every read-back on its bad input. Release 1.3 had 24 of 24 in r18, and
+releases 1.1 and 1.2 had 24 of 24 each in r12.
 
 
-Status at release 1.3
-=====================
+Status at release 1.3.1
+=======================
 
-Release 1.3 lowers ldpc_core's power. ldpc_core has 13 clock gates, its SRAM
-clock tree is rebuilt to the leads that the specification derives, and its
-scan chains are grouped by clock-gate branch. UNCORRECTED, which release 1.2
-added to the top by a functional ECO (doc/eco.rst, r11), is now part of the
-register file's RTL, and the top is built by its own flow like ldpc_core.
-Releases 1.1 and 1.2 were signed off together in r12
-(runs/r12-release-1.1-1.2.rst).
+Release 1.3.1 keeps release 1.3's function, RTL and ldpc_core layout. It
+puts the top's pins back at those of releases 1.0 to 1.2 (see Pins), holds
+both levels' pins to committed tables, and sets the levels' clock balance on
+the routed top (see Clocks). Release 1.3 (r17, r18) lowered ldpc_core's
+power from 268.9 to 182.9 mW with 13 clock gates and a rebuilt SRAM clock
+tree. Releases 1.1 and 1.2 were signed off together in r12.
 
-r17 signed off both levels with ``--record``. ldpc_core ran in ``make
-signoff RECORD=1`` from a clean clone of cee6900 with an empty build folder.
-The top ran from a clean clone of 388b288, which recalibrates the top's clock
-chain sizing, with r17's ldpc_core build and sign-off folder copied in. The
-own checks are those of the release run r18, ``make signoff RELEASE=1`` from
-a clean checkout of 2a32432, which rebuilt the same layout.
+The release run r22 was ``make signoff RELEASE=1`` from a clean checkout of
+e1f472c with an empty build folder. It rebuilt ldpc_core cell for cell as in
+release 1.3, and the top on the restored pins. runs/signoff.csv holds r17's
+figures, with the top's wire length renewed for the restored pins.
 
-.. list-table:: Sign-off of release 1.3 (r17)
+.. list-table:: Sign-off of release 1.3.1 (r22)
    :header-rows: 1
    :widths: 34 33 33
 
    * - figure
      - ldpc_core
      - top
-   * - verdict
+   * - verdict, release bars
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF OPEN, 29 passed, open: mutants
+     - SIGNOFF FAIL, 29 passed, failed: mutants
    * - setup, slow
      - +0.433 ns
-     - +0.773 ns
+     - +0.765 ns
    * - recovery, slow
      - +0.304 ns
-     - +2.064 ns
+     - +1.285 ns
    * - hold, fast
      - +0.105 ns
-     - +0.110 ns
+     - +0.098 ns
    * - power, workload
      - 182.9 mW (268.9 mW in release 1.2, r12)
      - 184.5 mW (270.5 mW in release 1.2, r12)
    * - IR at peak, sign-off
      - VDD_DEC 0.10%, VSS 0.10%
-     - VDD 0.07%, VDD_DEC 0.57%, VSS 0.55%
+     - VDD 0.04%, VDD_DEC 0.57%, VSS 0.55%
    * - mutants caught
      - 28 of 30, control 16 of 20
      - 25 of 30 (bar 26), control 18 of 20
-   * - flat timing, own (r18)
+   * - flat timing, own
      -
      - setup +0.583 ns, hold +0.094 ns
 
-Under the release bars (r18) ldpc_core is SIGNOFF PASS and the top SIGNOFF
-FAIL on its mutants alone, and the summary is SIGNOFF SUMMARY FAIL with 29
-pass and 2 fail, both of them the top's mutants. Every own check passed in
-r18:
+Every own check passed in r22:
 
 * scan shift through all 18 chains (15,028 flops), and a cut chain fails;
 * decoder-off simulation, 20,183 clk cycles with no unknown, 8 frames;
 * netlist BIST, pass 2,602 clk cycles after the request;
 * flat timing, setup +0.583 ns and hold +0.094 ns;
-* IR maps at 1.25 times peak, VDD_DEC over both levels 0.46%, VDD 0.18%;
-* layout checks, 18 of 18;
+* IR maps at 1.25 times peak, VDD_DEC over both levels 0.46%, VDD 0.17%;
+* layout checks, 18 of 18, and every pin of both levels' DEF and LEF equal
+  to its table;
 * SRAM timing, every SRAM clock pin within its lead window (1.186 to
-  1.488 ns at slow, 0.462 to 0.696 ns at fast), 25 of the 4,848 SRAM inputs
-  on delay cells (limit 70), hold into the SRAMs +0.145 ns at fast;
-* clock balance, top clk against ldpc_core +0.053, -0.028 and -0.047 ns at
+  1.488 ns at slow), 25 of the 4,848 SRAM inputs on delay cells (limit 70),
+  hold into the SRAMs +0.145 ns at fast;
+* clock balance, top clk against ldpc_core +0.048, -0.026 and -0.048 ns at
   slow, typ and fast (bound 0.06 ns);
 * power by group, 182.86 mW summed, equal to sign-off's figure.
-
-The SRAM clock lead that releases 1.0 to 1.2 left open (0.40 to 0.50 ns at
-slow, 707 SRAM inputs on delay cells, r12) is closed by the rebuilt SRAM
-tree.
 
 What is not signed off
 ----------------------
 
-* The top's mutant draw catches 25 of 30, one short of its bar of 26 (r17,
-  again in r18). Survivor 14 inverts the held value of decision_q[647]. The
-  gated decision register loads only with dec_wr_en, and the 18 writes that
-  always follow that symbol's in a phase flip the bit back, so no input can
-  show the mutant. The other four survivors are those of release 1.2: three
-  BIST fail flags that need a faulty SRAM cell, which the top-level bench
-  cannot plant, and one BIST start condition. ldpc_core's draw passes its
+* The top's mutant draw catches 25 of 30, one short of its bar of 26. No
+  test at the ports can catch any of the five survivors. Two (12, BIST start,
+  and 14, the held value of decision_q[647]) are proved to change no output
+  by ``make mutant-proofs`` (r20), 14 with scan_en low, but sign-off's own
+  prover leaves them undecided. Three BIST fail flags need a faulty SRAM
+  cell, which the unit bench plants and catches. ldpc_core's draw passes its
   bar (28 of 30).
 * The top's sign-off IR still draws ldpc_core's current at one node. Its
   figures pass the top's share of 1.2%, and the hand-off IR maps are the
