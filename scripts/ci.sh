@@ -102,7 +102,9 @@ async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,desi
 async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
 async_step activity make activity
 async_step syndrome_fault make syndrome-fault
+async_step mutant_proofs make mutant-proofs
 wait_steps
+step mutant_proofs_fault make mutant-proofs-fault
 step activity_fault make activity-fault
 
 # FLOW AT FULL SIZE
