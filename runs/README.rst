@@ -42,6 +42,11 @@ r17    cee6900     ldpc_core       sign-off       +0.433   0.000    +0.105  0   
 r17    388b288     lawsonite_ldpc  sign-off       +0.773   0.000    +0.110  0         0    2,001, 0.032 mm2    r17-release-layout
 r18    2a32432     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r18-release-1.3
 r18    2a32432     lawsonite_ldpc  release        +0.773   0.000    +0.110  0         0    2,001, 0.032 mm2    r18-release-1.3
+r19    fe7014b     lawsonite_ldpc  trim           +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r19-pins-and-clock-balance
+r20    6641483     both            proofs         \-       \-       \-      \-        \-   \-                  r20-mutant-proofs
+r21    79f94b5     lawsonite_ldpc  bench trial    \-       \-       \-      \-        \-   \-                  r21-syndrome-fault
+r22    e1f472c     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r22-release-1.3.1
+r22    e1f472c     lawsonite_ldpc  release        +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r22-release-1.3.1
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
@@ -52,6 +57,14 @@ layout. r17 is the whole sign-off of both levels with ``--record`` on the
 release layout, and r18 ``make signoff RELEASE=1`` from a clean checkout:
 ldpc_core SIGNOFF PASS, the top SIGNOFF FAIL on its mutant draw alone, every
 own check PASS, then ``make views`` with 24 of 24 read-backs.
+
+Release 1.3.1: r19 restores the top's pins from release 1.2's LEF and sets
+the levels' clock balance on the routed top with the trim stage (slacks from
+``signoff --only slack`` on its layout). r20 holds the formal proofs of three
+mutant survivors and r21 the syndrome fault of RG-3 against the bench's
+runs, neither a layout run. r22 is ``make signoff RELEASE=1`` from a clean
+checkout: ldpc_core SIGNOFF PASS, the top SIGNOFF FAIL on its mutant draw
+alone, every own check PASS, then ``make views`` with 24 of 24 read-backs.
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and
