@@ -110,7 +110,7 @@ def run(design, folder, plusargs, period):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True, help="scratch folder, outside the repository")
+    parser.add_argument("--build", required=True, help="scratch folder, under build/ or outside the repository")
     parser.add_argument("--runs", nargs="*", help="run names (test=...) to keep, default all of design.json")
     parser.add_argument("--expect", nargs="*", default=[], help="runs that must catch the fault")
     arguments = parser.parse_args()
@@ -128,8 +128,9 @@ def main():
         sys.exit("FAIL expected run %s is not among the runs" % ", ".join(unknown))
     period = design["clocks"][0]["period_ns"]
     build_root = os.path.abspath(arguments.build)
-    if build_root == ROOT or build_root.startswith(ROOT + os.sep):
-        sys.exit("FAIL the scratch folder must lie outside the repository")
+    inside = build_root == ROOT or build_root.startswith(ROOT + os.sep)
+    if inside and not build_root.startswith(os.path.join(ROOT, "build") + os.sep):
+        sys.exit("FAIL the scratch folder must lie under build/ or outside the repository")
 
     # BUILDS
     results = {}
