@@ -5,7 +5,7 @@ PIN_TABLE_ldpc_core      := flow/ldpc_core/pins.csv
 PIN_TABLE_lawsonite_ldpc := flow/lawsonite_ldpc/pins.csv
 PIN_VIEWS_ldpc_core      = $(BUILD)/ldpc_core/final/ldpc_core.def $(BUILD)/ldpc_core/abstract/ldpc_core.lef
 PIN_VIEWS_lawsonite_ldpc = $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def $(BUILD)/lawsonite_ldpc/abstract/lawsonite_ldpc.lef
-PIN_SCRATCH ?= /var/cache/lawsonite/checks/pins_fault
+PIN_SCRATCH ?= $(CHECKS_SCRATCH)/pins_fault
 
 .PHONY: check-pins check-pins-fault
 check-pins: finish-ldpc_core finish-lawsonite_ldpc $(BUILD)/ldpc_core/abstract/done $(BUILD)/lawsonite_ldpc/abstract/done
