@@ -16,9 +16,9 @@ SCAN_REPORT_ldpc_core      ?= $(BUILD)/ldpc_core/place/scan_chains.rpt
 SCAN_REPORT_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/place/scan_chains.rpt
 
 CELL_MODELS  = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-MACRO_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-               $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+# The SRAMs run on the project's model, as in sign-off's simulations; it
+# behaves as the kit's (make sram-model-compare) and can carry a defect.
+MACRO_MODELS = sim/sram/ldpc_sram_models.sv
 BENCH_HARNESS := tests/netlist/netlist_harness.sv
 
 # $(call netlist_sources,ldpc_core netlist,top netlist)
@@ -101,7 +101,9 @@ decoder-off:
 	@echo "decoder off: no unknown output or always-on flop, frames decoded, and a missing isolation fails"
 
 # MEMORY BIST
-# The negative control gives one edge-bank macro a stuck read data bit.
+# The negative controls give one edge-bank macro a stuck read data bit at its
+# pin, and one CNU macro a stuck cell in the model.
+BIST_NETLIST_DEFECT ?= dut.u_core.g_row[1].u_cnu.u_memory.u_high.u_macro:17:40:sa0
 bist-netlist:
 	@$(call require,$(NETLIST_ldpc_core),ldpc_core netlist)
 	@$(call require,$(NETLIST_lawsonite_ldpc),top netlist)
@@ -114,7 +116,11 @@ bist-netlist:
 	@$(call sim_run,$(call netlist_sources,$(NETLIST_ldpc_core),$(NETLIST_lawsonite_ldpc)) tests/netlist/bist_tb.sv,\
 	  bist_tb,$(CHECKS)/bist/defective_macro.log,+defect=bank); \
 	  $(call expect_fail,$(CHECKS)/bist/defective_macro.log,BIST reports fail)
-	@echo "memory BIST: pass on the netlist, and a defective macro fails"
+	@$(call sim_run,$(call netlist_sources,$(NETLIST_ldpc_core),$(NETLIST_lawsonite_ldpc)) tests/netlist/bist_tb.sv,\
+	  bist_tb,$(CHECKS)/bist/defective_cell.log,+sram_fault=$(BIST_NETLIST_DEFECT)); \
+	  $(call expect_fail,$(CHECKS)/bist/defective_cell.log,BIST reports fail)
+	@grep -q '^SRAM FAULT' $(CHECKS)/bist/defective_cell.log || { echo "the model planted no defect"; exit 1; }
+	@echo "memory BIST: pass on the netlist, and a stuck read bit or a stuck cell fails"
 
 # FLAT TIMING
 # Both netlists linked flat with each level's parasitics, one session for each

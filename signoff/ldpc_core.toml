@@ -45,14 +45,18 @@ output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The SRAMs simulate on the project's model, which runs as the kit's and can carry a defect (sim/sram)
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["sim/sram/ldpc_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["sim/sram/ldpc_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["sim/sram/ldpc_sram_models.sv"]
 
 # SCAN
 [[inserted]]
