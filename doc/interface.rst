@@ -436,6 +436,21 @@ A request still in progress when the decoder goes off or into reset is
 withdrawn and reported as refused, so every forwarded request ends in done or
 refused unless aresetn clears it first.
 
+A failing BIST ends like a passing one, with STATUS[4] set as well. When the
+request ends, STATUS[2] is low and STATUS[3] and STATUS[4] are set, IRQ_STATUS[1]
+is set, and irq rises if IRQ_ENABLE[1] is set. There is no separate fail event,
+and the ports do not tell which macro failed. STATUS[4] holds until the next
+forwarded request or aresetn clears it.
+
+A failure locks nothing and powers nothing down. The decoder stays on and idle,
+the input port reopens as after a pass, and the next frame is taken and decoded
+as usual. The march ends with every word of every macro written to 0. A new
+request clears STATUS[3] and STATUS[4] when it is forwarded and runs the whole
+march again, so a permanent defect fails every request. Decoded frames are
+correct when the defect lies in a word that a frame does not use (the words in
+use are given under Schedule in doc/specification.rst), and are not specified
+otherwise.
+
 
 Power control
 =============
