@@ -330,6 +330,7 @@ include mk/power.mk
 include mk/balance.mk
 include mk/pins.mk
 include mk/syndrome.mk
+include mk/sram_model.mk
 include mk/formal.mk
 include tools/equiv.mk
 include mk/signoff.mk
