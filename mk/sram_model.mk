@@ -26,8 +26,8 @@ define sram_model_kit
 	  || { echo "the kit's three macros were not renamed in $(1)/kit_models.v"; exit 1; }
 endef
 
-# $(call sram_model_run,project model,log,plusargs)
-sram_model_run = $(call sim_run,$(SRAM_MODEL)/kit_models.v $(1) $(SRAM_MODEL_BENCH),sram_model_tb,$(2),$(3))
+# $(call sram_model_run,folder of the kit's copy,project model,log,plusargs)
+sram_model_run = $(call sim_run,$(1)/kit_models.v $(2) $(SRAM_MODEL_BENCH),sram_model_tb,$(3),$(4))
 
 # $(call sram_model_summary,log): each kind's line, its cycles and mismatches
 sram_model_summary = awk -v cycles=$(SRAM_MODEL_CYCLES) -v kinds="$(SRAM_MODEL_KINDS)" \
@@ -40,7 +40,7 @@ sram_model_summary = awk -v cycles=$(SRAM_MODEL_CYCLES) -v kinds="$(SRAM_MODEL_K
 sram-model-compare:
 	@rm -rf $(SRAM_MODEL)
 	$(call sram_model_kit,$(SRAM_MODEL))
-	@$(call sram_model_run,$(SRAM_MODEL_OWN),$(SRAM_MODEL)/compare.log,); \
+	@$(call sram_model_run,$(SRAM_MODEL),$(SRAM_MODEL_OWN),$(SRAM_MODEL)/compare.log,); \
 	  $(call expect_pass,$(SRAM_MODEL)/compare.log)
 	@grep -A3 '^SRAM MODEL ' $(SRAM_MODEL)/compare.log
 	@$(call sram_model_summary,$(SRAM_MODEL)/compare.log)
@@ -59,9 +59,8 @@ SRAM_EXPECT_1P_256x64 := MISMATCH 1P_256x64 port A .* first bit 5$$
 SRAM_EXPECT_2P_256x32 := MISMATCH 2P_256x32 port B .* after [A-Z ]*read of
 
 sram-model-compare-fault:
-	@rm -rf $(SRAM_MODEL) $(SRAM_MODEL_FAULT)
-	$(call sram_model_kit,$(SRAM_MODEL))
-	@mkdir -p $(SRAM_MODEL_FAULT)
+	@rm -rf $(SRAM_MODEL_FAULT)
+	$(call sram_model_kit,$(SRAM_MODEL_FAULT))
 	@for kind in $(SRAM_MODEL_KINDS); do \
 	  case $$kind in \
 	    1P_256x48) change="$(SRAM_FAULT_1P_256x48)"; expect="$(SRAM_EXPECT_1P_256x48)";; \
@@ -72,7 +71,7 @@ sram-model-compare-fault:
 	  sed "$$change" $(SRAM_MODEL_OWN) > $$model; \
 	  test "$$(diff $(SRAM_MODEL_OWN) $$model | grep -c '^>')" -eq 1 \
 	    || { echo "the $$kind difference was not planted on exactly one line"; exit 1; }; \
-	  $(call sram_model_run,$$model,$$log,); \
+	  $(call sram_model_run,$(SRAM_MODEL_FAULT),$$model,$$log,); \
 	  test $$? -ne 0 && ! grep -q '^CHECK PASS' $$log \
 	    || { echo "the $$kind difference was not caught"; $(call sim_messages,$$log); exit 1; }; \
 	  first=$$(grep -m 1 '^MISMATCH ' $$log); \
@@ -84,7 +83,7 @@ sram-model-compare-fault:
 	  done; \
 	  echo "$$kind: $$first"; \
 	done
-	@$(call sram_model_run,$(SRAM_MODEL_OWN),$(SRAM_MODEL_FAULT)/no_instance.log,\
+	@$(call sram_model_run,$(SRAM_MODEL_FAULT),$(SRAM_MODEL_OWN),$(SRAM_MODEL_FAULT)/no_instance.log,\
 	  +common_cycles=100 +split_ns=100 +sram_fault=sram_model_tb.u_none.g_macro.u_model:3:0:sa1); \
 	  $(call expect_fail,$(SRAM_MODEL_FAULT)/no_instance.log,selects 0 SRAM instances)
 	@echo "+sram_fault naming no instance: $$(grep -m 1 -o 'selects 0 SRAM instances' $(SRAM_MODEL_FAULT)/no_instance.log)"

@@ -95,6 +95,8 @@ step unit_saturation_fault make unit-saturation-fault
 step unit_cnu bash tests/unit/cnu/run.sh build/unit/cnu
 step unit_vn bash tests/unit/vn/run.sh build/unit/vn
 step unit_core bash tests/unit/core/run.sh build/unit/core
+step sram_model make sram-model-compare
+step sram_model_fault make sram-model-compare-fault
 
 # SIGN-OFF ON THE RTL
 # The two run side by side, each on part of the machine.
