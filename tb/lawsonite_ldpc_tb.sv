@@ -862,6 +862,7 @@ module lawsonite_ldpc_tb;
 
   // STATUS from the bench's own account: bits 0 to 2 live, the rest held in the register file
   bit          bist_done_flag = 1'b0;
+  bit          bist_fail_flag = 1'b0;
   bit          bist_refused_flag = 1'b0;
 
   function automatic logic [31:0] status_expected(input bit on, input bit busy);
@@ -870,6 +871,7 @@ module lawsonite_ldpc_tb;
     value[ST_ON] = on;
     value[ST_BUSY] = busy;
     value[ST_BIST_DONE] = bist_done_flag;
+    value[ST_BIST_FAIL] = bist_fail_flag;
     value[ST_REFUSED] = bist_refused_flag;
     value[ST_TIMEOUT] = timeout_seen;
     value[ST_CONVERGED] = last_result[4];
@@ -1543,13 +1545,14 @@ module lawsonite_ldpc_tb;
     axi_write(REG_BIST_CTRL, 32'h1);
     bist_written = cycle;
     bist_done_flag = 1'b0;
+    bist_fail_flag = 1'b0;
     bist_refused_flag = 1'b0;
   endtask
 
-  // Poll a forwarded request to its end and check that it passed within the window. The request
-  // and the end are each known only to within one register access, so the check takes the
-  // reading most favourable to the design.
-  task automatic finish_bist(input string why);
+  // Poll a forwarded request to its end and check its result and that it ended within the window.
+  // The request and the end are each known only to within one register access, so the check takes
+  // the reading most favourable to the design.
+  task automatic finish_bist(input string why, input bit expect_fail = 1'b0);
     logic [31:0] value;
     longint      polled;
     longint      missed;
@@ -1574,11 +1577,14 @@ module lawsonite_ldpc_tb;
     shortest = missed - bist_written;
     longest = cycle - bist_issued;
     $display("BIST (%s) done %0d to %0d cycles after the request", why, shortest, longest);
-    if (value[ST_BIST_FAIL] || value[ST_REFUSED]) fail($sformatf("BIST (%s): STATUS %08h, expected a pass", why, value));
+    if (value[ST_BIST_FAIL] != expect_fail || value[ST_REFUSED]) begin
+      fail($sformatf("BIST (%s): STATUS %08h, expected a %0s", why, value, expect_fail ? "fail" : "pass"));
+    end
     if (!running_seen) fail($sformatf("BIST (%s) done without the running flag ever read", why));
     if (longest < BIST_MIN) fail($sformatf("BIST (%s) done within %0d cycles, sooner than %0d", why, longest, BIST_MIN));
     if (shortest > BIST_MAX) fail($sformatf("BIST (%s) took at least %0d cycles, more than %0d", why, shortest, BIST_MAX));
     bist_done_flag = 1'b1;
+    bist_fail_flag = expect_fail;
   endtask
 
   task automatic idle_bist(input string why);
@@ -1719,6 +1725,71 @@ module lawsonite_ldpc_tb;
     wait_idle(1000);
     check_counters("end of BIST run");
     check_idle_status("end of BIST run");
+  endtask
+
+  // RUN: BIST FAULT
+  // Each run of this test plants a defect with +sram_fault in an SRAM word that no frame uses, so every
+  // BIST must fail while the frames around it decode as the reference.
+  task automatic run_bist_fault();
+    logic [31:0] value;
+
+    reset_and_power_up();
+    check_reset_values("after reset");
+    axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST_DONE);
+    check_irq(5'h00, 5'h1F, "before BIST");
+
+    // failing request with a frame waiting at the closed port
+    request_bist();
+    expect_frame(CONV, 0);
+    fork
+      begin
+        repeat (10) @(negedge clk);
+        send_frame(CONV, 0);
+      end
+    join_none
+    finish_bist("defect planted", 1'b1);
+    check_irq(5'h02, 5'h1E, "failing BIST done");
+    wait_outputs(decode_cycles(10) + 1000, "frame offered during the failing BIST");
+    wait_idle(1000);
+    check_idle_status("after the failing BIST");
+
+    // decoding goes on with both buffer halves
+    expect_frame(CONV, 1);
+    expect_frame(NOISE_L10, 0);
+    send_frame(CONV, 1);
+    send_frame(NOISE_L10, 0);
+    wait_outputs(2 * decode_cycles(10), "frames after the failing BIST");
+    wait_idle(1000);
+    check_counters("frames after the failing BIST");
+    check_idle_status("frames after the failing BIST");
+    axi_write(REG_IRQ_STATUS, 32'h1F);
+    check_irq(5'h00, 5'h1F, "events cleared before the second request");
+
+    // second request: result cleared when forwarded, then the same fail
+    request_bist();
+    axi_read(REG_STATUS, value);
+    if (value[ST_BIST_DONE] || value[ST_BIST_FAIL] || value[ST_REFUSED]) begin
+      fail($sformatf("STATUS %08h after the second request, expected BIST done, fail and refused clear", value));
+    end
+    check_irq(5'h00, 5'h1F, "second request running");
+    expect_frame(CONV, 2);
+    fork
+      begin
+        repeat (10) @(negedge clk);
+        send_frame(CONV, 2);
+      end
+    join_none
+    finish_bist("second request", 1'b1);
+    check_irq(5'h02, 5'h1E, "second failing BIST done");
+    wait_outputs(decode_cycles(10) + 1000, "frame offered during the second failing BIST");
+    wait_idle(1000);
+    check_counters("after the second failing BIST");
+    check_idle_status("after the second failing BIST");
+
+    // the result stays in STATUS once the event is cleared
+    axi_write(REG_IRQ_STATUS, 32'h1F);
+    check_irq(5'h00, 5'h1F, "BIST done cleared");
+    check_idle_status("end of BIST fault run");
   endtask
 
   // RUN: STALL
@@ -2013,6 +2084,7 @@ module lawsonite_ldpc_tb;
       "power":        watchdog_cycles = 60000;
       "framing":      watchdog_cycles = 40000;
       "bist":         watchdog_cycles = 200000;
+      "bist_fault":   watchdog_cycles = 100000;
       "stall":        watchdog_cycles = 40000;
       "uncorrected":  watchdog_cycles = 200000;
       default:        fatal($sformatf("unknown test %0s", test_name));
@@ -2033,6 +2105,7 @@ module lawsonite_ldpc_tb;
       "power":        run_power();
       "framing":      run_framing();
       "bist":         run_bist();
+      "bist_fault":   run_bist_fault();
       "stall":        run_stall();
       "uncorrected":  run_uncorrected();
       default:        ;
