@@ -1,5 +1,7 @@
 #!/bin/bash
-# Usage: tb/run.sh [-s verilator|icarus] [-b BUILD_DIR] [TEST ...]
+# Usage: tb/run.sh [-s verilator|icarus] [-b BUILD_DIR] [TEST|+PLUSARGS ...]
+# A test name runs every entry of the bench's plusargs list in design.json that names it, or +test=TEST
+# alone if none does. An argument starting with + is the whole plusargs of one run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,30 +15,60 @@ while getopts "s:b:" option; do
   esac
 done
 shift $((OPTIND - 1))
-tests=${*:-workload converge backpressure resets power framing bist stall uncorrected}
 mkdir -p "$build"
 
 # SOURCES
 cd "$root"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-kit=("$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
+models=(sim/sram/ldpc_sram_models.sv "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 bench=tb/lawsonite_ldpc_tb.sv
+
+# RUNS
+mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=()
+if [ $# -eq 0 ]; then
+  runs=("${listed[@]}")
+fi
+for argument in "$@"; do
+  if [[ $argument == +* ]]; then
+    runs+=("$argument")
+    continue
+  fi
+  found=0
+  for entry in "${listed[@]}"; do
+    read -ra words <<< "$entry"
+    if [ "${words[0]}" = "+test=$argument" ]; then
+      runs+=("$entry")
+      found=1
+    fi
+  done
+  [ $found -eq 1 ] || runs+=("+test=$argument")
+done
+
+# A run is named after its test, with a count where the test has several runs.
+names=()
+declare -A seen=()
+for entry in "${runs[@]}"; do
+  read -ra words <<< "$entry"
+  test=${words[0]#+test=}
+  seen[$test]=$(( ${seen[$test]:-0} + 1 ))
+  name=$test
+  [ "${seen[$test]}" -eq 1 ] || name=$test.${seen[$test]}
+  names+=("$name")
+done
 
 # BUILD
 case $simulator in
   verilator)
-    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
       --timescale 1ns/1ps -Irtl --top-module lawsonite_ldpc_tb --Mdir "$build/verilator" -o bench \
-      "$bench" "${rtl[@]}" "${kit[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+      "${models[@]}" "$bench" "${rtl[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     command=("$build/verilator/bench")
     ;;
   icarus)
     iverilog -g2012 -gno-specify -DFUNCTIONAL -Irtl -s lawsonite_ldpc_tb -o "$build/bench.vvp" \
-      "$bench" "${rtl[@]}" "${kit[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+      "${models[@]}" "$bench" "${rtl[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     command=(vvp -n "$build/bench.vvp")
     ;;
   *)
@@ -46,19 +78,21 @@ case $simulator in
 esac
 
 # RUN
-# Three tests at a time, from the repository root. Icarus needs minutes a test where Verilator needs seconds.
-for test in $tests; do
+# Three runs at a time, from the repository root. Icarus needs minutes a run where Verilator needs seconds.
+for index in "${!runs[@]}"; do
+  name=${names[$index]}
+  read -ra plusargs <<< "${runs[$index]}"
   ( start=$(date +%s.%N)
-    "${command[@]}" +test="$test" +period_ns=6.666 > "$build/$test.log" 2>&1 || true
-    printf "%.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)" > "$build/$test.time" ) &
+    "${command[@]}" "${plusargs[@]}" +period_ns=6.666 > "$build/$name.log" 2>&1 || true
+    printf "%.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)" > "$build/$name.time" ) &
   while [ "$(jobs -r | wc -l)" -ge 3 ]; do sleep 0.2; done
 done
 wait
 
 status=0
-for test in $tests; do
-  result=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1 || true)
-  printf "%-13s %-11s %s\n" "$test" "${result:-no result}" "$(cat "$build/$test.time")"
+for name in "${names[@]}"; do
+  result=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1 || true)
+  printf "%-13s %-11s %s\n" "$name" "${result:-no result}" "$(cat "$build/$name.time")"
   [ "$result" = "BENCH PASS" ] || status=1
 done
 exit $status
