@@ -116,7 +116,7 @@ What the kit's model has and the project's has not
   access conditions (A_RW_ACCESS and the like). They do not matter because
   the design is simulated without delays: FUNCTIONAL leaves them out, and
   tools/sim.mk turns specify blocks off as well.
-* Delayed copies of the inputs (*_DELAY) that the timing checks drive, and a
+* Delayed copies of the inputs (``*_DELAY``) that the timing checks drive, and a
   notifier. The notifier is never read by the core models, so even with
   timing on a violation only prints a message and never corrupts a word.
 * The 2P core's reals time_a and time_b, set to $realtime at each edge and
@@ -126,7 +126,7 @@ What the kit's model has and the project's has not
   defect is +sram_fault instead.
 * Messages. The kit's models print nothing in FUNCTIONAL mode, and the timing
   checks' messages exist only without it.
-* `celldefine, which affects only how tools treat the module (for example
+* ```celldefine``, which affects only how tools treat the module (for example
   in coverage or dumps), not its function.
 * No time unit. The copy gets 1ns/1ps in front, since the simulator warns
   about a module without one beside the bench's. With zero delays the unit
