@@ -44,6 +44,11 @@ package ldpc_sram_fault_pkg;
     // Number of instances that took the defect.
     int unsigned taken = 0;
 
+    function automatic int unsigned take();
+        taken = taken + 1;
+        return taken;
+    endfunction
+
     // A hierarchical name without the backslashes and spaces of escaped
     // identifiers, with '/' read as '.'.
     function automatic string normalise(input string name);
@@ -77,12 +82,15 @@ package ldpc_sram_fault_pkg;
         return (lt == ls) || (self[ls - lt - 1] == ".");
     endfunction
 
-    // Splits INSTANCE:ADDRESS:BIT:KIND. Returns 0 on a malformed text.
-    function automatic bit parse(input string text, output string path, output int address,
-                                 output int bit_index, output bit value);
+    // Splits INSTANCE:ADDRESS:BIT:KIND. ok is 0 on a malformed text.
+    task automatic parse(input string text, output bit ok, output string path, output int address,
+                         output int bit_index, output bit value);
         int    colon[3];
         int    found;
         string kind;
+        string address_text;
+        string bit_text;
+        ok = 1'b0;
         found = 0;
         path = "";
         address = -1;
@@ -95,25 +103,26 @@ package ldpc_sram_fault_pkg;
             end
         end
         if (found < 3 || colon[2] == 0) begin
-            return 1'b0;
+            return;
         end
         path = normalise(text.substr(0, colon[2] - 1));
-        if (!is_decimal(text.substr(colon[2] + 1, colon[1] - 1))
-            || !is_decimal(text.substr(colon[1] + 1, colon[0] - 1))) begin
-            return 1'b0;
+        address_text = text.substr(colon[2] + 1, colon[1] - 1);
+        bit_text = text.substr(colon[1] + 1, colon[0] - 1);
+        if (!is_decimal(address_text) || !is_decimal(bit_text)) begin
+            return;
         end
-        address = text.substr(colon[2] + 1, colon[1] - 1).atoi();
-        bit_index = text.substr(colon[1] + 1, colon[0] - 1).atoi();
+        address = address_text.atoi();
+        bit_index = bit_text.atoi();
         kind = text.substr(colon[0] + 1, text.len() - 1);
         if (kind == "sa0") begin
             value = 1'b0;
         end else if (kind == "sa1") begin
             value = 1'b1;
         end else begin
-            return 1'b0;
+            return;
         end
-        return 1'b1;
-    endfunction
+        ok = 1'b1;
+    endtask
 
     function automatic bit is_decimal(input string text);
         if (text.len() == 0 || text.len() > 9) begin
@@ -131,7 +140,9 @@ endpackage
 
 // The array and its ports. PORTS is 1 or 2; a one-port array leaves its B
 // inputs unconnected and never clocks them.
-module ldpc_sram_sim_array #(
+module ldpc_sram_sim_array
+    import ldpc_sram_fault_pkg::*;
+#(
     parameter int WIDTH     = 32,
     parameter int ADDR_BITS = 8,
     parameter int PORTS     = 1
@@ -179,10 +190,12 @@ module ldpc_sram_sim_array #(
     // DEFECT
     // The macro instance is this array's parent.
     bit             fault_on;
+    int unsigned    fault_rank;
     int             fault_address;
     int             fault_bit;
     bit             fault_value;
     bit             fault_asked;
+    bit             fault_parsed;
     bit             fault_checked;
     string          fault_text;
     string          fault_instance;
@@ -192,14 +205,18 @@ module ldpc_sram_sim_array #(
         fault_on = 1'b0;
         fault_checked = 1'b0;
         fault_asked = $value$plusargs("sram_fault=%s", fault_text);
-        macro_name = ldpc_sram_fault_pkg::normalise($sformatf("%m"));
+        macro_name = normalise($sformatf("%m"));
         macro_name = macro_name.substr(0, macro_name.len() - 1 - 8);   // drops ".u_array"
-        if (fault_asked
-            && ldpc_sram_fault_pkg::parse(fault_text, fault_instance, fault_address, fault_bit, fault_value)
-            && ldpc_sram_fault_pkg::names(macro_name, fault_instance)
+        fault_parsed = 1'b0;
+        if (fault_asked) begin
+            parse(fault_text, fault_parsed, fault_instance, fault_address, fault_bit,
+                                       fault_value);
+        end
+        if (fault_parsed
+            && names(macro_name, fault_instance)
             && fault_address < WORDS && fault_bit < WIDTH) begin
             fault_on = 1'b1;
-            ldpc_sram_fault_pkg::taken++;
+            fault_rank = take();
             $display("SRAM FAULT %s word %0d bit %0d stuck at %0d", macro_name, fault_address, fault_bit,
                      fault_value);
         end
@@ -209,9 +226,9 @@ module ldpc_sram_sim_array #(
     always @(posedge a_clk) begin
         if (!fault_checked && $time > 0) begin
             fault_checked <= 1'b1;
-            if (fault_asked && ldpc_sram_fault_pkg::taken != 1) begin
+            if (fault_asked && taken != 1) begin
                 $error("+sram_fault=%s selects %0d SRAM instances, not one (form INSTANCE:ADDRESS:BIT:sa0|sa1)",
-                       fault_text, ldpc_sram_fault_pkg::taken);
+                       fault_text, taken);
             end
         end
     end
