@@ -6,9 +6,12 @@ words (48 and 64 bits) and one two-port kind of 256 words of 32 bits. The
 design ties A_CLK and A_BIST_CLK (and B_CLK and B_BIST_CLK) to one clock and
 A_DLY to 1. sim/sram/ldpc_sram_models.sv is the project's own simulation model
 of all three, with a stuck-at defect that +sram_fault plants in one instance.
-We compared it with the kit's models, as the simulator runs them for the
-netlist checks (-DFUNCTIONAL, no specify blocks), and found no difference. The
-project's model is unchanged.
+The comparison below runs it against the kit's models, as the simulator runs
+them for the netlist checks (-DFUNCTIONAL, no specify blocks). It found no
+difference. At 9a592df the model's plusarg parser was rewritten so that Icarus
+Verilog builds it too (a task in place of a function with outputs); the
+comparison and its negative control gave the same lines again on that
+commit.
 
 The comparison
 --------------
@@ -102,7 +105,7 @@ for 100 cycles. The model stops the run with "selects 0 SRAM instances", and
 the bench prints CHECK FAIL as well. That short log then fails the summary
 check on its cycle count, and with the 2P line removed on the missing kind.
 
-By hand, outside the target, we also ran the clean comparison with
+One run by hand, outside the target, was the clean comparison with
 ``+sram_fault=sram_model_tb.u_2p32.g_macro.u_model:3:0:sa1``. The model
 reported the defect on that instance alone, and the 2P kind failed with
 16,560 mismatches (the first on port B at 42.5 ns, a read of word 3), while
@@ -145,8 +148,9 @@ Not checked
   (``== 1'b1`` on enables and selects), but no run compared them.
 * Two writes to one word at the same edge of the 2P kind, and BIST_EN
   changes that make a clock edge, for the reasons above.
-* The kit's models with their specify blocks, and the project's model in any
-  other simulator. Icarus Verilog was not needed, since the simulator ran in
-  four states.
+* The kit's models with their specify blocks. The comparison ran in the
+  simulator alone; Icarus Verilog builds the project's model and runs the
+  bench's three bist_fault runs on it (tb/run.sh -s icarus, all three BENCH
+  PASS), but was not used for the comparison.
 * The negative control runs only a +sram_fault that names no instance. The
   run with a real instance above was made once by hand.
