@@ -391,8 +391,9 @@ rows below are what the review and the layout trials found.
        too: their conv and clean frames then run to the limit, so out_status
        (and STATUS or UNCORRECTED in four runs) differs on the first of them,
        while the decisions stay right (r21). The bench stays as it is.
-     - ``make syndrome-fault`` (the clean RTL passes all nine runs, the fault
-       fails eight, converge among them) and ``make activity``.
+     - ``make syndrome-fault`` (the clean RTL passes all twelve runs, the
+       fault fails eleven, converge and the three bist_fault runs among
+       them; r21, r24) and ``make activity``.
    * - RG-4
      - The tree builder puts each gate at the leaf level of the tree from
        clk and pads the ungated registers to the gated branches: a gate adds

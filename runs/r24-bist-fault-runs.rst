@@ -125,6 +125,14 @@ before (netlist BIST 2,602 clk cycles, STATUS 0x09). bist-netlist gains a
 control that plants a stuck cell through the model
 (g_row[1].u_cnu.u_memory.u_high, word 17, bit 40, sa0) and must fail, beside
 the stuck read bit that it already forced at a macro pin; both fail with
-STATUS 0x19. The unit benches, the activity probe and the syndrome fault
-trial keep the kit's models: tests/unit/core writes into the kit's array by
-its internal name, and the others do not plant SRAM defects.
+STATUS 0x19. The unit benches and the activity probe keep the kit's models:
+tests/unit/core writes into the kit's array by its internal name, and the
+others plant no SRAM defect.
+
+The syndrome fault trial (r21) runs every run of the bench, so its first CI
+run on 5b256b2, still on the kit's models, failed: "the clean RTL fails" the
+three bist_fault runs, since the kit's model takes no defect. It now builds
+with the project's model. ``make syndrome-fault`` then passed: the clean RTL
+passes all twelve runs, and the syndrome fault is caught by eleven, all but
+workload, the three bist_fault runs among them (each on the conv frame after
+the first BIST, status 0a for 13).

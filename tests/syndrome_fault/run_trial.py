@@ -18,14 +18,11 @@ FAULT_TO = "product_valid_q <= update & !clear & !half_q;"
 RUN_SECONDS = 120
 
 
-def kit_models():
-    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-    sram = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    models = [os.path.join(sram, name) for name in (
-        "RM_IHPSG13_1P_256x48_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-        "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-    models.append(os.path.join(ROOT, "tests", "unit", "common", "clock_gate_cell.v"))
+def sim_models():
+    # The SRAMs run on the project's model, as in the bench and sign-off, so
+    # that the bench's fault runs can plant their cells.
+    models = [os.path.join(ROOT, "sim", "sram", "ldpc_sram_models.sv"),
+              os.path.join(ROOT, "tests", "unit", "common", "clock_gate_cell.v")]
     for model in models:
         if not os.path.isfile(model):
             sys.exit("FAIL model missing: %s" % model)
@@ -60,7 +57,7 @@ def build(design, rtl, folder):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
                "--timescale", bench.get("timescale", "1ns/1ps"),
                "-I" + rtl, "--top-module", bench["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench"]
-    command += kit_models()
+    command += sim_models()
     command += [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
     command += [os.path.join(ROOT, path) for path in bench["files"]]
     with open(os.path.join(folder, "build.log"), "w") as log:
