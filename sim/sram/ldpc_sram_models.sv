@@ -25,8 +25,10 @@
 //   +sram_fault=INSTANCE:ADDRESS:BIT:KIND
 // INSTANCE is the macro instance's hierarchical name, from the design top or
 // any level above it (dut.u_core.u_input_buffer.u_half_0.u_macro, or the
-// same from the bench top). Escaped names of a flattened netlist match too,
-// since backslashes and spaces are dropped and '/' reads as '.'. ADDRESS and
+// same from the bench top). Names of a flattened netlist match too: the
+// backslashes and spaces of escaped names are dropped, '/' reads as '.', and
+// a u_ prefix at the start of any part is ignored, since a netlist writer may
+// add one to every instance (u_u_core, u_g_row[1]...). ADDRESS and
 // BIT are decimal. KIND is sa0 or sa1: that cell of that word reads as 0 or 1
 // on every port, in reads and write-through alike, whatever was written.
 // A plusarg that cannot be parsed, is out of range, or names no instance of
@@ -50,18 +52,24 @@ package ldpc_sram_fault_pkg;
     endfunction
 
     // A hierarchical name without the backslashes and spaces of escaped
-    // identifiers, with '/' read as '.'.
+    // identifiers, with '/' read as '.', and without the u_ prefixes that
+    // begin its parts (a netlist writer may add one to each instance).
     function automatic string normalise(input string name);
         string result;
         byte   c;
+        bit    part_start;
         result = "";
+        part_start = 1'b1;
         for (int i = 0; i < name.len(); i++) begin
             c = name[i];
             if (c == "/") begin
                 c = ".";
             end
-            if (c != "\\" && c != " ") begin
+            if (part_start && c == "u" && i + 1 < name.len() && name[i + 1] == "_") begin
+                i++;
+            end else if (c != "\\" && c != " ") begin
                 result = {result, $sformatf("%c", c)};
+                part_start = (c == ".");
             end
         end
         return result;
@@ -199,14 +207,21 @@ module ldpc_sram_sim_array
     bit             fault_checked;
     string          fault_text;
     string          fault_instance;
+    string          macro_path;
     string          macro_name;
 
     initial begin
         fault_on = 1'b0;
         fault_checked = 1'b0;
         fault_asked = $value$plusargs("sram_fault=%s", fault_text);
-        macro_name = normalise($sformatf("%m"));
-        macro_name = macro_name.substr(0, macro_name.len() - 1 - 8);   // drops ".u_array"
+        macro_path = $sformatf("%m");
+        for (int i = macro_path.len() - 1; i > 0; i--) begin
+            if (macro_path[i] == ".") begin
+                macro_path = macro_path.substr(0, i - 1);   // drops ".u_array"
+                break;
+            end
+        end
+        macro_name = normalise(macro_path);
         fault_parsed = 1'b0;
         if (fault_asked) begin
             parse(fault_text, fault_parsed, fault_instance, fault_address, fault_bit,
@@ -217,7 +232,7 @@ module ldpc_sram_sim_array
             && fault_address < WORDS && fault_bit < WIDTH) begin
             fault_on = 1'b1;
             fault_rank = take();
-            $display("SRAM FAULT %s word %0d bit %0d stuck at %0d", macro_name, fault_address, fault_bit,
+            $display("SRAM FAULT %s word %0d bit %0d stuck at %0d", macro_path, fault_address, fault_bit,
                      fault_value);
         end
     end
