@@ -535,8 +535,8 @@ Release 1.3 moved the top's pins, which is a fault of that release. Its
 floorplan stage placed the signal pins anew, each group only held to its side
 and span, so 218 of the 259 pins moved against releases 1.0 to 1.2,
 out_data[20] the most at 283 um. Release 1.3.1 puts every pin back: the pins
-of releases 1.0 to 1.2 and 1.3.1 are the same, and a chip that integrated
-release 1.2 takes release 1.3.1 without rerouting its pins. The taps never
+of releases 1.0 to 1.2, 1.3.1 and 1.3.2 are the same, and a chip that
+integrated release 1.2 takes release 1.3.2 without rerouting its pins. The taps never
 moved. No later release moves a pin unless its own change asks for it.
 
 The unread AXI inputs still need a driven level from the chip.
@@ -679,10 +679,28 @@ from software). The procedure is:
 
 STATUS[4] is one flag for all 17 SRAMs, so the registers do not tell which
 macro failed. A request still in progress when the decoder goes off or into
-reset ends as refused, and aresetn clears it without an answer. In our
-netlist check (r18) BIST ended 2,602 clk cycles after the request with
-STATUS 0x09 (on, done), and a stuck read data bit in one bank macro gave
-0x19 (done, fail).
+reset ends as refused, and aresetn clears it without an answer.
+
+A failing BIST locks nothing. The decoder stays on and idle, the input port
+reopens, and frames are taken and decoded as after a pass; they decode
+correctly where the defect lies in a word that no frame uses, and are not
+specified otherwise. A new request runs the march again, so a permanent
+defect fails every request (doc/interface.rst, BIST from software).
+
+Netlists and the bench simulate the SRAMs on the project's model
+(sim/sram/ldpc_sram_models.sv). It behaves as the kit's model cycle for cycle
+(r23, ``make sram-model-compare``) and can carry a stuck-at cell that a
+plusarg plants in one instance::
+
+    +sram_fault=dut.u_core.u_input_buffer.u_half_1.u_macro:220:33:sa1
+
+(instance, word, bit, sa0 or sa1). The hand-off netlists were simulated with
+it: sign-off's netlist runs of the bench, which include three runs with a
+defect in one macro of each kind (r24), and the project's scan shift,
+decoder-off and netlist BIST checks. In the netlist BIST check BIST ends
+2,602 clk cycles after the request with STATUS 0x09 (on, done); a stuck cell
+planted through the model, or a stuck read data bit forced at a bank macro's
+pin, gives 0x19 (done, fail) (r24).
 
 
 Keep-out and monitor
@@ -821,22 +839,24 @@ every read-back on its bad input. Release 1.3 had 24 of 24 in r18, and
 releases 1.1 and 1.2 had 24 of 24 each in r12.
 
 
-Status at release 1.3.1
+Status at release 1.3.2
 =======================
 
-Release 1.3.1 keeps release 1.3's function, RTL and ldpc_core layout. It
-puts the top's pins back at those of releases 1.0 to 1.2 (see Pins), holds
-both levels' pins to committed tables, and sets the levels' clock balance on
-the routed top (see Clocks). Release 1.3 (r17, r18) lowered ldpc_core's
-power from 268.9 to 182.9 mW with 13 clock gates and a rebuilt SRAM clock
-tree. Releases 1.1 and 1.2 were signed off together in r12.
+Release 1.3.2 keeps release 1.3.1's RTL, flow and layouts (both final DEFs
+equal r22's). It simulates the SRAMs on the project's model, which behaves
+as the kit's and can carry a stuck cell (see Memory BIST), and adds three
+bench runs of a failing BIST. Release 1.3.1 put the top's pins back at those
+of releases 1.0 to 1.2 (see Pins), held both levels' pins to committed
+tables, and set the levels' clock balance on the routed top (see Clocks).
+Release 1.3 (r17, r18) lowered ldpc_core's power from 268.9 to 182.9 mW with
+13 clock gates and a rebuilt SRAM clock tree. Releases 1.1 and 1.2 were
+signed off together in r12.
 
-The release run r22 was ``make signoff RELEASE=1`` from a clean checkout of
-e1f472c with an empty build folder. It rebuilt ldpc_core cell for cell as in
-release 1.3, and the top on the restored pins. runs/signoff.csv holds r17's
-figures, with the top's wire length renewed for the restored pins.
+The release run r25 was ``make signoff RELEASE=1`` from a clean checkout of
+1b3f100 with an empty build folder. Both levels are signed off under the
+release bars.
 
-.. list-table:: Sign-off of release 1.3.1 (r22)
+.. list-table:: Sign-off of release 1.3.2 (r25)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -845,7 +865,7 @@ figures, with the top's wire length renewed for the restored pins.
      - top
    * - verdict, release bars
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF FAIL, 29 passed, failed: mutants
+     - SIGNOFF PASS, 30 passed
    * - setup, slow
      - +0.433 ns
      - +0.765 ns
@@ -861,18 +881,25 @@ figures, with the top's wire length renewed for the restored pins.
    * - IR at peak, sign-off
      - VDD_DEC 0.10%, VSS 0.10%
      - VDD 0.04%, VDD_DEC 0.57%, VSS 0.55%
+   * - bench and netlist simulation
+     - 12 runs, on RTL and both netlists from four starts
+     - 12 runs, on RTL and both netlists from four starts
+   * - coverage, lines and branches
+     - 99.0%, 97.9%
+     - 99.0%, 97.2%
    * - mutants caught
-     - 28 of 30, control 16 of 20
-     - 25 of 30 (bar 26), control 18 of 20
+     - 29 of 30, control 19 of 20
+     - 27 of 30 (bar 26), control 19 of 20
    * - flat timing, own
      -
      - setup +0.583 ns, hold +0.094 ns
 
-Every own check passed in r22:
+Every own check passed in r25:
 
 * scan shift through all 18 chains (15,028 flops), and a cut chain fails;
 * decoder-off simulation, 20,183 clk cycles with no unknown, 8 frames;
-* netlist BIST, pass 2,602 clk cycles after the request;
+* netlist BIST, pass 2,602 clk cycles after the request, and a stuck read
+  bit or a stuck cell fails;
 * flat timing, setup +0.583 ns and hold +0.094 ns;
 * IR maps at 1.25 times peak, VDD_DEC over both levels 0.46%, VDD 0.17%;
 * layout checks, 18 of 18, and every pin of both levels' DEF and LEF equal
@@ -884,16 +911,16 @@ Every own check passed in r22:
   slow, typ and fast (bound 0.06 ns);
 * power by group, 182.86 mW summed, equal to sign-off's figure.
 
-What is not signed off
-----------------------
+Open items
+----------
 
-* The top's mutant draw catches 25 of 30, one short of its bar of 26. No
-  test at the ports can catch any of the five survivors. Two (12, BIST start,
-  and 14, the held value of decision_q[647]) are proved to change no output
-  by ``make mutant-proofs`` (r20), 14 with scan_en low, but sign-off's own
-  prover leaves them undecided. Three BIST fail flags need a faulty SRAM
-  cell, which the unit bench plants and catches. ldpc_core's draw passes its
-  bar (28 of 30).
+Nothing fails under the release bars. Still open:
+
+* Mutant survivors: the top's 12 and 14 rest on the proofs of ``make
+  mutant-proofs`` (r20), 24 on the unit bench's bist_fault (its defect lies
+  in another macro of the bank than the bench's run plants) and control 98
+  on reasoning and simulation of the power-up; ldpc_core's 10 on a
+  simulation bound and control 99 on a proof (r20).
 * The top's sign-off IR still draws ldpc_core's current at one node. Its
   figures pass the top's share of 1.2%, and the hand-off IR maps are the
   block-feed mesh's.

@@ -47,6 +47,10 @@ r20    6641483     both            proofs         \-       \-       \-      \-  
 r21    79f94b5     lawsonite_ldpc  bench trial    \-       \-       \-      \-        \-   \-                  r21-syndrome-fault
 r22    e1f472c     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r22-release-1.3.1
 r22    e1f472c     lawsonite_ldpc  release        +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r22-release-1.3.1
+r23    9a592df     SRAM model      comparison     \-       \-       \-      \-        \-   \-                  r23-sram-model
+r24    9a592df     both            mutant draws   \-       \-       \-      \-        \-   \-                  r24-bist-fault-runs
+r25    1b3f100     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r25-release-1.3.2
+r25    1b3f100     lawsonite_ldpc  release        +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r25-release-1.3.2
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
@@ -65,6 +69,13 @@ mutant survivors and r21 the syndrome fault of RG-3 against the bench's
 runs, neither a layout run. r22 is ``make signoff RELEASE=1`` from a clean
 checkout: ldpc_core SIGNOFF PASS, the top SIGNOFF FAIL on its mutant draw
 alone, every own check PASS, then ``make views`` with 24 of 24 read-backs.
+
+Release 1.3.2: r23 compares the project's SRAM simulation model with the
+kit's, and r24 holds the bench's BIST fault runs on it with both levels'
+mutant draws before and after, neither a layout run. r25 is ``make signoff
+RELEASE=1`` from a clean checkout: both levels SIGNOFF PASS on release
+1.3.1's layouts, every own check PASS, then ``make views``; a first run on
+7b9038e failed gatesim on the three fault runs (r24).
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and

@@ -143,10 +143,10 @@ Sign-off's netlist simulations
 The first release run (r25, 7b9038e) failed gatesim at both levels on the
 three bist_fault runs alone, from every start, with the model's own error:
 "+sram_fault=dut.u_core.g_row[1]... selects 0 SRAM instances, not one". The
-command writes the netlists it simulates with u_ in front of every instance
+command writes the netlists it simulates with ``u_`` in front of every instance
 name, so the macros stood at lawsonite_ldpc_tb.dut.u_core.u_g_row[1]... in
 ldpc_core's netlist and under dut.u_u_core at the top, and the plusarg's
-name matched none of them. The model now ignores a u_ prefix at the start of
+name matched none of them. The model now ignores a ``u_`` prefix at the start of
 any part of a name (1b3f100). The three runs then passed on the release
 build's netlist of ldpc_core from seed 1 and from all ones, each with its
 defect on the named macro, rebuilt from the command's own scripts
