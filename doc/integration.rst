@@ -814,7 +814,7 @@ and power analysis.
 * The SPEF is OpenROAD's extraction of the final DEF with the kit's rules,
   which have one model, scaled to three RC corners as in sign-off:
   capacitance 1.12 times nominal at slow, 1.0 at typ and 0.88 at fast,
-  resistance nominal. We do not use the layout tool's own extraction, which
+  resistance nominal. The layout tool's own extraction is not used; it
   read 4% more capacitance on the r07 top.
 * The constraints are one file per mode, written by OpenROAD's timer after
   the mode's constraints were read on the final DEF behind the clock tree.
