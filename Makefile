@@ -38,12 +38,24 @@ RTL_HEADERS := $(wildcard rtl/*.vh)
 # The constraints take their port references from the sign-off helper
 SDC_HELPER_DIR ?= /opt/signoff
 
-SDC_ldpc_core      ?= constraints/ldpc_core.func.sdc
-SDC_lawsonite_ldpc ?= constraints/lawsonite_ldpc.func.sdc
+# GRADE
+# One layout serves both grades. It is built with the functional constraints
+# of FLOW_GRADE: 150mhz (the mode files constraints/LEVEL.MODE.sdc) or 6ns
+# (constraints/LEVEL_6ns.MODE.sdc).
+FLOW_GRADE ?= 150mhz
+GRADE_SUFFIX_150mhz :=
+GRADE_SUFFIX_6ns    := _6ns
+ifeq ($(filter 150mhz 6ns,$(FLOW_GRADE)),)
+$(error FLOW_GRADE is 150mhz or 6ns, not $(FLOW_GRADE))
+endif
 
-# A mode's file sources the level's shared constraints, so the stamps take all of them
-SDC_FILES_ldpc_core      = $(SDC_ldpc_core) $(wildcard constraints/ldpc_core.*sdc)
-SDC_FILES_lawsonite_ldpc = $(SDC_lawsonite_ldpc) $(wildcard constraints/lawsonite_ldpc.*sdc)
+SDC_ldpc_core      ?= constraints/ldpc_core$(GRADE_SUFFIX_$(FLOW_GRADE)).func.sdc
+SDC_lawsonite_ldpc ?= constraints/lawsonite_ldpc$(GRADE_SUFFIX_$(FLOW_GRADE)).func.sdc
+
+# A mode's file sources its grade's periods and the level's shared
+# constraints, so the stamps take all of them
+SDC_FILES_ldpc_core      = $(SDC_ldpc_core) $(wildcard constraints/ldpc_core.*sdc constraints/grade_*.sdc)
+SDC_FILES_lawsonite_ldpc = $(SDC_lawsonite_ldpc) $(wildcard constraints/lawsonite_ldpc.*sdc constraints/grade_*.sdc)
 
 BLACKBOXES_ldpc_core      :=
 BLACKBOXES_lawsonite_ldpc := ldpc_core
@@ -65,7 +77,7 @@ CTS_SCRIPTS       := flow/common/libraries.tcl flow/common/timing_report.tcl flo
                      flow/common/clock_delay.tcl \
                      flow/common/summary.tcl
 ROUTE_SCRIPTS     := flow/common/libraries.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
-                     flow/common/summary.tcl flow/common/route_settings.tcl
+                     flow/common/summary.tcl flow/common/route_settings.tcl flow/common/global_stop.tcl
 FINISH_SCRIPTS    := flow/common/finish.tcl flow/common/lef.tcl flow/common/merge_gds.py
 VIEW_SCRIPTS      := flow/common/views.tcl flow/common/libraries.tcl
 ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/route_settings.tcl \
@@ -109,7 +121,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs of $(1:.sum=) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco finish views abstract images readme-image check-floorplan check-layout ci clean FORCE
+.PHONY: all synth grt floorplan pdn place cts route eco finish views abstract images readme-image check-floorplan check-layout ci clean FORCE
 all: finish abstract $(BUILD)/lawsonite_ldpc/abstract/done images
 
 # LEVEL STAGES
@@ -222,7 +234,20 @@ $(BUILD)/$(1)/image/done: $(BUILD)/$(1)/image.sum
 	  > $$(@D)/image.log 2>&1 || { tail -n 20 $$(@D)/image.log; exit 1; }
 	@touch $$@
 
+# Global routing alone, from the clock tree stage's database: the routing
+# stage up to the routes repaired on global parasitics, to judge a layout
+# before detailed routing
+$(BUILD)/$(1)/grt/done: $(BUILD)/$(1)/cts/done FORCE
+	@rm -rf $$(@D); mkdir -p $$(@D)
+	@echo "global routing of $(1)"
+	$$(call stage_record,$$(@D))
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$$(@D) FLOW_SDC=$$(SDC_$(1)) FLOW_INPUT=$(BUILD)/$(1)/cts/$(1).odb FLOW_ROUTE_STOP=global \
+	  $$(call pnr_run,flow/$(1)/route.tcl,$$(@D)/grt.log)
+	@cat $$(@D)/summary.rpt
+	@touch $$@
+
 synth-$(1): $(BUILD)/$(1)/synth/done
+grt-$(1): $(BUILD)/$(1)/grt/done
 floorplan-$(1): $(BUILD)/$(1)/floorplan/done
 pdn-$(1): $(BUILD)/$(1)/pdn/done
 place-$(1): $(BUILD)/$(1)/place/done
@@ -231,7 +256,7 @@ route-$(1): $(BUILD)/$(1)/route/done
 eco-$(1): $(BUILD)/$(1)/eco/done
 finish-$(1): $(BUILD)/$(1)/finish/done
 image-$(1): $(BUILD)/$(1)/image/done
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) image-$(1)
+.PHONY: synth-$(1) grt-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1) image-$(1)
 
 endef
 
@@ -285,6 +310,7 @@ floorplan: $(addprefix floorplan-,$(LEVEL))
 pdn:       $(addprefix pdn-,$(LEVEL))
 place:     $(addprefix place-,$(LEVEL))
 cts:       $(addprefix cts-,$(LEVEL))
+grt:       $(addprefix grt-,$(LEVEL))
 route:     $(addprefix route-,$(LEVEL))
 eco:       $(addprefix eco-,$(LEVEL))
 finish:    $(addprefix finish-,$(LEVEL))

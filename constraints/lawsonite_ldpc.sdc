@@ -1,11 +1,12 @@
 # CLOCKS
-# aclk rises on every other rising edge of clk, so the two are timed together
+# aclk rises on every other rising edge of clk, so the two are timed together. The grade's file, which each
+# mode's file sources first, sets the functional periods; scan shifts at 40 ns in every grade.
 if {$sdc_mode eq "scan_shift"} {
     set clk_period 40.0
     set aclk_period 40.0
 } else {
-    set clk_period 6.666
-    set aclk_period 13.332
+    set clk_period $grade_clk_period
+    set aclk_period $grade_aclk_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2.0}]] [get_ports aclk]
@@ -91,3 +92,11 @@ set_false_path -hold -from $async_in
 # flop-to-pin delay inside one clk period.
 set_max_delay 3.0 -ignore_clock_latency -to [get_ports pwr_ack]
 set_false_path -hold -to [get_ports pwr_ack]
+
+# DECODER STATE
+# In decoder-off mode the power sequencer holds the decoder clock gate closed and isolation asserted for as long
+# as the domain is off, so only the always-on logic switches and every clamp output is a constant low.
+if {$sdc_mode eq "decoder_off"} {
+    set_case_analysis 0 [get_pins {u_clock_gate.u_cell/GATE}]
+    set_case_analysis 1 [get_pins {u_power_seq.isolate_q*/Q}]
+}

@@ -1,9 +1,11 @@
 # CLOCKS
-# clk arrives through the top's clock gate. The core publishes its insertion delay in its timing views.
+# clk arrives through the top's clock gate. The core publishes its insertion delay in its timing views. The
+# grade's file, which each mode's file sources first, sets the functional period; scan shifts at 40 ns in every
+# grade.
 if {$sdc_mode eq "scan_shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 6.666
+    set clk_period $grade_clk_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]

@@ -73,13 +73,15 @@ reason = "the block's scan needs only scan_en; the clock-gate override and the r
 
 # RELEASE 1.3 GOALS
 # Power at the bench's workload run, which is kept as in release 1.3, at
-# least 10% below release 1.2's 268.9 mW, and no more cell area than
-# release 1.2's layout, whose gates and tree pay for themselves in the hold
-# cells that the SRAM clock lead saves.
+# least 10% below release 1.2's 268.9 mW.
 [[goal]]
 figure = "power_mw"
 max = 242.0
 
+# RELEASE 1.4 AREA GOAL
+# One layout serves both grades and is built with the 6.0 ns constraints, so
+# this grade shares the faster grade's cell area goal: at most 5% over
+# release 1.3.2's 1,841,886 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 1850710
+max = 1934000

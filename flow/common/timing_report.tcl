@@ -1,7 +1,8 @@
 # TIMING REPORT
 # Setup at the slow corner and hold at the fast one, with the worst hold at
 # the slow corner too, then the worst setup paths with their logic depth
-# (cells between launch and capture).
+# (cells between launch and capture). failing_ends.rpt lists every endpoint
+# that misses setup at slow, with its clocks.
 set report [open $::env(FLOW_RESULTS)/timing.rpt w]
 
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
@@ -9,10 +10,19 @@ set setup_worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack]
 set setup_wns [expr {min(0.0, $setup_worst)}]
 set setup_tns 0.0
 set setup_failing 0
+set failing_ends [open $::env(FLOW_RESULTS)/failing_ends.rpt w]
+puts $failing_ends [format "%8s  %-8s  %-8s  %-70s  %s" slack launch capture startpoint endpoint]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -slack_max 0] {
     set setup_tns [expr {$setup_tns + [get_property $path slack]}]
     incr setup_failing
+    set launch_clock [get_property $path startpoint_clock]
+    set capture_clock [get_property $path endpoint_clock]
+    puts $failing_ends [format "%8.3f  %-8s  %-8s  %-70s  %s" [get_property $path slack] \
+        [expr {$launch_clock eq "" ? "-" : [get_full_name $launch_clock]}] \
+        [expr {$capture_clock eq "" ? "-" : [get_full_name $capture_clock]}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+close $failing_ends
 set hold_paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
 set hold_worst [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 0.0}]
 set hold_wns [expr {min(0.0, $hold_worst)}]

@@ -65,6 +65,7 @@ repair_timing -hold -hold_margin 0.05
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 set overflow [route_globally $results/congestion.rpt]
+source flow/common/global_stop.tcl
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -31,6 +31,7 @@ set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 set_clock_uncertainty -hold $hold_uncertainty $sram_pins
 detailed_placement
 set overflow [route_globally $results/congestion.rpt]
+source flow/common/global_stop.tcl
 
 # ANTENNAS
 # Diodes where a net's gates see too much metal before the upper layers join
