@@ -1,40 +1,4 @@
-// Simulation models of the three SRAM macro kinds that ldpc_core uses, with
-// a defect that a plusarg can plant in one instance.
-//
-// Written from the macros' documented behaviour, under the kit's module names
-// and ports:
-//   RM_IHPSG13_1P_256x48_c2_bm_bist   one port, 256 words of 48 bits
-//   RM_IHPSG13_1P_256x64_c2_bm_bist   one port, 256 words of 64 bits
-//   RM_IHPSG13_2P_256x32_c2_bm_bist   two ports (A and B), 256 words of 32 bits
-//
-// Behaviour of each port, on the rising edge of its clock:
-//   * BIST_EN high selects the port's BIST inputs (clock, enables, address,
-//     data, bit mask) in place of the functional ones.
-//   * MEN and WEN high write the word: each bit whose mask bit is 1 takes the
-//     data bit, the others keep their value. With REN high as well, the
-//     output register takes the word as written (write-through).
-//   * MEN and REN high with WEN low load the output register with the word.
-//   * Otherwise the output register holds. DOUT is the output register.
-//   * DLY selects the internal read timing and has no function here.
-// Words never written read unknown, as does the output register before its
-// first read. Two-port macros: a read on one port and a write on the other to
-// one address in the same cycle reads the old word. The comparison with the
-// kit's model (make sram-model-compare) checks this behaviour cycle by cycle.
-//
-// Defect (none unless selected):
-//   +sram_fault=INSTANCE:ADDRESS:BIT:KIND
-// INSTANCE is the macro instance's hierarchical name, from the design top or
-// any level above it (dut.u_core.u_input_buffer.u_half_0.u_macro, or the
-// same from the bench top). Names of a flattened netlist match too: the
-// backslashes and spaces of escaped names are dropped, '/' reads as '.', and
-// a u_ prefix at the start of any part is ignored, since a netlist writer may
-// add one to every instance (u_u_core, u_g_row[1]...). ADDRESS and
-// BIT are decimal. KIND is sa0 or sa1: that cell of that word reads as 0 or 1
-// on every port, in reads and write-through alike, whatever was written.
-// A plusarg that cannot be parsed, is out of range, or names no instance of
-// these models stops the run with an error at the first clock edge.
-//
-// This file is a simulation view. It is not RTL and is not synthesised.
+// Simulation models of ldpc_core's three SRAM macro kinds, with an optional stuck-at cell.
 
 `ifndef LDPC_SRAM_MODELS_SV
 `define LDPC_SRAM_MODELS_SV
