@@ -28,13 +28,13 @@ endef
 
 .PHONY: clock-balance clock-balance-fault
 clock-balance:
-	$(call balance_run,$(CHECKS)/clock_balance,)
+	$(call balance_run,$(CHECKS)/clock_balance$(CHECK_GRADE_SUFFIX),)
 
 clock-balance-fault:
 	@if $(MAKE) --no-print-directory clock-balance CHECKS=$(CHECKS_SCRATCH)/balance_fault \
 	    BALANCE_FAULT_DERATE=1.5; then \
 	  echo "the slowed top clock tree was not caught"; exit 1; \
 	else \
-	  grep -q "FAIL" $(CHECKS_SCRATCH)/balance_fault/clock_balance/*.rpt || { echo "failed, but not on the balance"; exit 1; }; \
+	  grep -q "FAIL" $(CHECKS_SCRATCH)/balance_fault/clock_balance$(CHECK_GRADE_SUFFIX)/*.rpt || { echo "failed, but not on the balance"; exit 1; }; \
 	  echo "clock-balance failed on the slowed top clock tree, as it must"; \
 	fi

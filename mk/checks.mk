@@ -8,6 +8,19 @@ CHECKS         := $(BUILD)/checks
 CHECKS_SCRATCH ?= /var/cache/lawsonite/checks
 CHECK_THREADS  ?= 3
 
+# GRADE
+# The checks whose figures depend on the period (flat timing, SRAM timing,
+# IR maps, clock balance and power by group) judge one grade a call, with its
+# constraints and its sign-off runs: CHECK_GRADE=150mhz or 6ns. Each grade's
+# results stand in a folder of their own. Scan shift, decoder-off and the
+# netlist BIST judge the one netlist, whatever the grade.
+CHECK_GRADE ?= 150mhz
+ifeq ($(filter 150mhz 6ns,$(CHECK_GRADE)),)
+$(error CHECK_GRADE is 150mhz or 6ns, not $(CHECK_GRADE))
+endif
+CHECK_GRADE_SUFFIX := $(GRADE_SUFFIX_$(CHECK_GRADE))
+export CHECK_GRADE_SUFFIX
+
 NETLIST_ldpc_core      ?= $(BUILD)/ldpc_core/$(CHECK_STAGE)/ldpc_core.v
 NETLIST_lawsonite_ldpc ?= $(BUILD)/lawsonite_ldpc/$(CHECK_STAGE)/lawsonite_ldpc.v
 
@@ -160,8 +173,8 @@ ifndef FLAT_ESTIMATED
 	@$(call require,$(SPEF_lawsonite_ldpc_slow),top parasitics)
 	@$(call require,$(SPEF_lawsonite_ldpc_fast),top parasitics)
 endif
-	@rm -rf $(CHECKS)/flat_timing
-	@mkdir -p $(CHECKS)/flat_timing
+	@rm -rf $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)
+	@mkdir -p $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)
 ifdef FLAT_ESTIMATED
 	@$(call require,$(DEF_ldpc_core),ldpc_core layout)
 	@$(call require,$(DEF_lawsonite_ldpc),top layout)
@@ -169,19 +182,19 @@ ifdef FLAT_ESTIMATED
 	@mkdir -p $(CHECKS_SCRATCH)/flat_timing
 	@FLAT_ESTIMATE_DEF=$(DEF_ldpc_core) FLAT_ESTIMATE_SPEF=$(SPEF_ldpc_core_slow) \
 	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
-	  > $(CHECKS)/flat_timing/parasitics_ldpc_core.log 2>&1 || { tail -n 20 $(CHECKS)/flat_timing/parasitics_ldpc_core.log; exit 1; }
+	  > $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/parasitics_ldpc_core.log 2>&1 || { tail -n 20 $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/parasitics_ldpc_core.log; exit 1; }
 	@FLAT_ESTIMATE_DEF=$(DEF_lawsonite_ldpc) FLAT_ESTIMATE_LEF=$(CORE_LEF) \
 	  FLAT_ESTIMATE_SPEF=$(SPEF_lawsonite_ldpc_slow) \
 	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
-	  > $(CHECKS)/flat_timing/parasitics_lawsonite_ldpc.log 2>&1 || { tail -n 20 $(CHECKS)/flat_timing/parasitics_lawsonite_ldpc.log; exit 1; }
+	  > $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/parasitics_lawsonite_ldpc.log 2>&1 || { tail -n 20 $(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/parasitics_lawsonite_ldpc.log; exit 1; }
 endif
 	@status=0; sessions=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
 	    case $$corner in slow) core_spef=$(SPEF_ldpc_core_slow); top_spef=$(SPEF_lawsonite_ldpc_slow);; \
 	      *) core_spef=$(SPEF_ldpc_core_fast); top_spef=$(SPEF_lawsonite_ldpc_fast);; esac; \
-	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RESULTS=$(CHECKS)/flat_timing FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	    log=$(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RESULTS=$(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	    FLAT_CORE_NETLIST=$(NETLIST_ldpc_core) FLAT_TOP_NETLIST=$(NETLIST_lawsonite_ldpc) \
 	    FLAT_CORE_SPEF=$$core_spef FLAT_TOP_SPEF=$$top_spef \
 	      $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 & \
@@ -191,7 +204,7 @@ endif
 	for session in $$sessions; do wait $$session || status=1; done; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
-	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    log=$(CHECKS)/flat_timing$(CHECK_GRADE_SUFFIX)/$${mode}_$$corner.log; \
 	    grep -h '^flat \|^Error' $$log || { tail -n 5 $$log; status=1; }; \
 	  done; \
 	done; \
@@ -211,11 +224,11 @@ endif
 # proportion to the power (0.21% at 1.25 times peak and 0.91% at 12.5 times on
 # the r08 layout), so ten times the power no longer fails it against the top's
 # share of 1.5%.
-IR_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core
-IR_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc
+IR_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core$(CHECK_GRADE_SUFFIX)
+IR_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX)
 IR_CURRENT_VDD_DEC        ?= $(IR_SIGNOFF_ldpc_core)/ir/VDD_DEC.current.csv
 IR_CURRENT_VSS            ?= $(IR_SIGNOFF_ldpc_core)/ir/VSS.current.csv
-IR_TOP_CONFIG             ?= signoff/lawsonite_ldpc.toml
+IR_TOP_CONFIG             ?= signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX).toml
 IR_ARGS = --power-core $(IR_SIGNOFF_ldpc_core)/power/instances.tsv \
           --power-top $(IR_SIGNOFF_lawsonite_ldpc)/power/instances.tsv \
           --report-top $(IR_SIGNOFF_lawsonite_ldpc)/report.json \
@@ -227,9 +240,9 @@ IR_SHORT_VSS = $(CHECKS_SCRATCH)/ir_maps_fault_current/VSS.current.csv
 
 .PHONY: ir-maps ir-maps-fault ir-maps-fault-current
 ir-maps:
-	@rm -rf $(CHECKS)/ir_maps
+	@rm -rf $(CHECKS)/ir_maps$(CHECK_GRADE_SUFFIX)
 	@python3 scripts/ir_maps.py $(IR_ARGS) --block-current-core VDD_DEC=$(IR_CURRENT_VDD_DEC) VSS=$(IR_CURRENT_VSS) \
-	  --scale 1.25 --out $(CHECKS)/ir_maps
+	  --scale 1.25 --out $(CHECKS)/ir_maps$(CHECK_GRADE_SUFFIX)
 
 ir-maps-fault: ir-maps-fault-current
 	@rm -rf $(CHECKS)/ir_maps_fault
@@ -268,16 +281,16 @@ SRAM_ARGS = SRAM_NETLIST=$(NETLIST_ldpc_core)
 
 .PHONY: sram-timing sram-timing-fault sram-timing-fault-lead
 sram-timing:
-	@mkdir -p $(CHECKS)/sram_timing
+	@mkdir -p $(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX)
 	@status=0; \
 	for corner in slow fast; do \
 	  case $$corner in slow) spef=$(SPEF_ldpc_core_slow);; *) spef=$(SPEF_ldpc_core_fast);; esac; \
-	  $(SRAM_ARGS) SRAM_SPEF=$$spef SRAM_CORNER=$$corner SRAM_RESULTS=$(CHECKS)/sram_timing \
+	  $(SRAM_ARGS) SRAM_SPEF=$$spef SRAM_CORNER=$$corner SRAM_RESULTS=$(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX) \
 	    $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_timing.tcl \
-	    > $(CHECKS)/sram_timing/$$corner.log 2>&1 || status=1; \
-	  grep -q '^SRAM TIMING' $(CHECKS)/sram_timing/$$corner.log \
-	    || { tail -n 20 $(CHECKS)/sram_timing/$$corner.log; status=1; continue; }; \
-	  cat $(CHECKS)/sram_timing/sram_timing_$$corner.txt; \
+	    > $(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX)/$$corner.log 2>&1 || status=1; \
+	  grep -q '^SRAM TIMING' $(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX)/$$corner.log \
+	    || { tail -n 20 $(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX)/$$corner.log; status=1; continue; }; \
+	  cat $(CHECKS)/sram_timing$(CHECK_GRADE_SUFFIX)/sram_timing_$$corner.txt; \
 	done; \
 	exit $$status
 

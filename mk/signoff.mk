@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Each step keeps its log and exit code in SIGNOFF_STEPS, and a step that
-# fails does not stop the next. Only the top's run waits for the block's,
-# since it reads the block's report and power from the block's default folder.
+# fails does not stop the next. Only a top's run waits for the block's of its
+# grade, since it reads that run's report and power (the report key of its
+# ldpc_core macro, or the block's default folder at 150 MHz).
 SIGNOFF_JOBS    ?= 12
 SIGNOFF_RUNS    ?= $(BUILD)/signoff
 SIGNOFF_STEPS   ?= $(BUILD)/signoff/steps
@@ -26,42 +27,70 @@ skip_step = rm -f $(SIGNOFF_STEPS)/$(1).rc; echo "not started: $(2)" | tee $(SIG
 signoff: signoff-runs signoff-checks signoff-summary
 
 # SIGN-OFF RUNS
-# A block run that ends in PASS, OPEN or FAIL has written its report, so the
-# top can run. ERROR or no verdict at all leaves it unjudged.
+# Four runs judge the one layout: each level at 150 MHz (signoff/LEVEL.toml)
+# and at the 6.0 ns grade (signoff/LEVEL_6ns.toml). The two grades of a level
+# run side by side, each on half of SIGNOFF_JOBS. A block run that ends in
+# PASS, OPEN or FAIL has written its report, so the top of the same grade can
+# run. ERROR or no verdict at all leaves it unjudged.
+SIGNOFF_GRADES := 150mhz 6ns
+SIGNOFF_HALF   := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+
+# $(call signoff_pair,level), both grades of a level side by side
+define signoff_pair
+	@echo "sign-off of $(1) at 150 MHz and at 6.0 ns"
+	@\
+	for grade in $(SIGNOFF_GRADES); do \
+	  run=$(1)$$(test $$grade = 6ns && echo _6ns); \
+	  block=ldpc_core$$(test $$grade = 6ns && echo _6ns); \
+	  if test $(1) = ldpc_core || grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/$$block.log; then \
+	    { $(call run_step,$$run,signoff run signoff/$$run.toml -j $(SIGNOFF_HALF) $(SIGNOFF_OPTIONS)); } \
+	      > $(SIGNOFF_STEPS)/$$run.out 2>&1 & \
+	  else \
+	    $(call skip_step,$$run,the sign-off of $$block gave no verdict); \
+	  fi; \
+	done; \
+	wait; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  run=$(1)$$(test $$grade = 6ns && echo _6ns); \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|not started)' $(SIGNOFF_STEPS)/$$run.log | sed "s/^/$$run: /"; \
+	done
+endef
+
 signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
-	@echo "sign-off of ldpc_core"
-	@$(call run_step,ldpc_core,signoff run signoff/ldpc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS))
-	@echo "sign-off of lawsonite_ldpc"
-	@if grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/ldpc_core.log; then \
-	  $(call run_step,lawsonite_ldpc,signoff run signoff/lawsonite_ldpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
-	else \
-	  $(call skip_step,lawsonite_ldpc,the sign-off of ldpc_core gave no verdict); \
-	fi
+	$(call signoff_pair,ldpc_core)
+	$(call signoff_pair,lawsonite_ldpc)
 
 # OWN CHECKS
-# The IR maps take their power from both sign-off folders, so they run only
-# after the top's run, or they would judge an earlier run's power.
+# Scan shift, decoder-off, the netlist BIST and the layout rules judge the one
+# netlist and layout. The checks whose figures depend on the period run once
+# for each grade (CHECK_GRADE), and their steps carry the grade's suffix. The
+# IR maps take their power from both sign-off folders of their grade, so they
+# run only after that grade's top run, or they would judge an earlier run's
+# power; power by group likewise waits for its grade's block run.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@$(call run_step,scan_shift,$(SIGNOFF_MAKE) scan-shift)
 	@$(call run_step,decoder_off,$(SIGNOFF_MAKE) decoder-off)
 	@$(call run_step,bist_netlist,$(SIGNOFF_MAKE) bist-netlist)
-	@$(call run_step,flat_timing,$(SIGNOFF_MAKE) flat-timing)
-	@if test -f $(SIGNOFF_STEPS)/lawsonite_ldpc.rc; then \
-	  $(call run_step,ir_maps,$(SIGNOFF_MAKE) ir-maps); \
-	else \
-	  $(call skip_step,ir_maps,the top's sign-off did not run in this sequence); \
-	fi
 	@$(call run_step,check_layout,$(SIGNOFF_MAKE) check-layout)
-	@$(call run_step,sram_timing,$(SIGNOFF_MAKE) sram-timing)
-	@$(call run_step,clock_balance,$(SIGNOFF_MAKE) clock-balance)
-	@if test -f $(SIGNOFF_STEPS)/ldpc_core.rc; then \
-	  $(call run_step,power_groups,$(SIGNOFF_MAKE) power-groups); \
-	else \
-	  $(call skip_step,power_groups,the sign-off of ldpc_core did not run in this sequence); \
-	fi
+	@for grade in $(SIGNOFF_GRADES); do \
+	  suffix=$$(test $$grade = 6ns && echo _6ns); \
+	  $(call run_step,flat_timing$$suffix,$(SIGNOFF_MAKE) flat-timing CHECK_GRADE=$$grade); \
+	  if test -f $(SIGNOFF_STEPS)/lawsonite_ldpc$$suffix.rc; then \
+	    $(call run_step,ir_maps$$suffix,$(SIGNOFF_MAKE) ir-maps CHECK_GRADE=$$grade); \
+	  else \
+	    $(call skip_step,ir_maps$$suffix,the top's sign-off at this grade did not run in this sequence); \
+	  fi; \
+	  $(call run_step,sram_timing$$suffix,$(SIGNOFF_MAKE) sram-timing CHECK_GRADE=$$grade); \
+	  $(call run_step,clock_balance$$suffix,$(SIGNOFF_MAKE) clock-balance CHECK_GRADE=$$grade); \
+	  if test -f $(SIGNOFF_STEPS)/ldpc_core$$suffix.rc; then \
+	    $(call run_step,power_groups$$suffix,$(SIGNOFF_MAKE) power-groups CHECK_GRADE=$$grade); \
+	  else \
+	    $(call skip_step,power_groups$$suffix,the sign-off of ldpc_core at this grade did not run in this sequence); \
+	  fi; \
+	done
 
 # SUMMARY
 signoff-summary:

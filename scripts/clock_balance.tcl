@@ -25,7 +25,8 @@ link_design -no_black_boxes lawsonite_ldpc
 read_spef $::env(FLAT_TOP_SPEF)
 read_spef -path u_core $::env(FLAT_CORE_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/lawsonite_ldpc.func.sdc
+# The grade's functional constraints: CHECK_GRADE_SUFFIX is empty at 150 MHz and _6ns at the 6.0 ns grade
+read_sdc constraints/lawsonite_ldpc$::env(CHECK_GRADE_SUFFIX).func.sdc
 set_propagated_clock [all_clocks]
 
 # A planted fault for the negative control: the top's clk buffers slowed

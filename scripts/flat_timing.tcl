@@ -41,7 +41,8 @@ set core_netlist $::env(FLAT_CORE_NETLIST)
 set top_netlist  $::env(FLAT_TOP_NETLIST)
 set core_spef    $::env(FLAT_CORE_SPEF)
 set top_spef     $::env(FLAT_TOP_SPEF)
-set sdc          constraints/lawsonite_ldpc.$mode.sdc
+# The grade's mode file: CHECK_GRADE_SUFFIX is empty at 150 MHz and _6ns at the 6.0 ns grade
+set sdc          constraints/lawsonite_ldpc$::env(CHECK_GRADE_SUFFIX).$mode.sdc
 
 # One corner a session. A second read_spef -corner for a corner replaces the parasitics that the
 # first one read, so the two levels could not share a multi-corner session.

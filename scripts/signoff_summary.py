@@ -9,7 +9,10 @@ import subprocess
 import sys
 import time
 
-LEVELS = ("ldpc_core", "lawsonite_ldpc")
+# One sign-off run for each level and grade: 150 MHz (the level's name) and
+# the 6.0 ns grade (the name with _6ns)
+LEVELS = ("ldpc_core", "ldpc_core_6ns", "lawsonite_ldpc", "lawsonite_ldpc_6ns")
+GRADES = (("", "150mhz"), ("_6ns", "6ns"))
 VERDICT_LINE = re.compile(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b.*$", re.M)
 REPORT_KEYS = ("name", "verdict", "not_run", "figures", "checks", "inputs")
 CLASS_ORDER = ("function", "logic", "layout", "decks", "timing", "project")
@@ -374,17 +377,23 @@ def power_groups(log):
     return True, f"{agree.group(3)} mW summed by group, {flops.group(1)} flops"
 
 
-OWN_CHECKS = (
+# Checks of the one netlist and layout run once; those whose figures depend
+# on the period run at each grade, with the grade's suffix on the step.
+ONCE = (
     ("scan_shift", "scan-shift", scan_shift),
     ("decoder_off", "decoder-off", decoder_off),
     ("bist_netlist", "bist-netlist", bist_netlist),
+    ("check_layout", "check-layout", check_layout),
+)
+EACH_GRADE = (
     ("flat_timing", "flat-timing", flat_timing),
     ("ir_maps", "ir-maps", ir_maps),
-    ("check_layout", "check-layout", check_layout),
     ("sram_timing", "sram-timing", sram_timing),
     ("clock_balance", "clock-balance", clock_balance),
     ("power_groups", "power-groups", power_groups),
 )
+OWN_CHECKS = ONCE + tuple((key + suffix, f"{title} {grade}", parse)
+                          for suffix, grade in GRADES for key, title, parse in EACH_GRADE)
 
 
 def own_rows(steps, pending):

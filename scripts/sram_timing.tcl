@@ -10,7 +10,8 @@ proc require_file {path} {
 set corner  $::env(SRAM_CORNER)
 set netlist $::env(SRAM_NETLIST)
 set spef    $::env(SRAM_SPEF)
-set sdc     constraints/ldpc_core.func.sdc
+# The grade's functional constraints: CHECK_GRADE_SUFFIX is empty at 150 MHz and _6ns at the 6.0 ns grade
+set sdc     constraints/ldpc_core$::env(CHECK_GRADE_SUFFIX).func.sdc
 if {$corner eq "slow"} {
     set libs [concat $::env(CELL_LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
 } elseif {$corner eq "fast"} {

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-LEVELS = ("ldpc_core", "lawsonite_ldpc")
+LEVELS = ("ldpc_core", "ldpc_core_6ns", "lawsonite_ldpc", "lawsonite_ldpc_6ns")
 SUMMARY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "signoff_summary.py")
 
 
@@ -112,6 +112,18 @@ def own_check_not_run(folder):
     os.remove(os.path.join(folder, "steps", "flat_timing.rc"))
 
 
+def grade_block_fails(folder):
+    edit_report(folder, "ldpc_core_6ns", lambda report: report.update(verdict="FAIL"))
+    edit_step(folder, "ldpc_core_6ns", ".log",
+              lambda text: re.sub(r"^SIGNOFF \w+ .*$", "SIGNOFF FAIL ldpc_core_6ns: 28 passed; failed: slack", text,
+                                  flags=re.M))
+    edit_step(folder, "ldpc_core_6ns", ".rc", lambda text: "1\n")
+
+
+def grade_check_not_run(folder):
+    os.remove(os.path.join(folder, "steps", "sram_timing_6ns.rc"))
+
+
 FAULTS = (
     ("block sign-off fails", block_fails, r"^ldpc_core sign-off +FAIL +SIGNOFF FAIL"),
     ("block run cut short", block_cut_short, r"^ldpc_core sign-off +FAIL +no verdict line"),
@@ -123,7 +135,9 @@ FAULTS = (
     ("pending row failed under the release bars", release_fails_pending_row,
      r"^pending rows whose items sign-off failed rather than left open: .*lawsonite_ldpc:ir:drop/VDD(,|$)"),
     ("own check fails", own_check_fails, r"^own scan-shift +FAIL +exit 2"),
-    ("own check not run", own_check_not_run, r"^own flat-timing +NOT RUN"),
+    ("own check not run", own_check_not_run, r"^own flat-timing 150mhz +NOT RUN"),
+    ("grade's block sign-off fails", grade_block_fails, r"^ldpc_core_6ns sign-off +FAIL +SIGNOFF FAIL"),
+    ("grade's own check not run", grade_check_not_run, r"^own sram-timing 6ns +NOT RUN"),
 )
 
 
