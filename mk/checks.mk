@@ -316,3 +316,35 @@ sram-timing-fault-lead:
 	  && grep -q '^SRAM TIMING FAIL' $(CHECKS)/sram_timing_fault_lead/slow.log \
 	  || { echo "least leads raised by 1 ns did not leave every SRAM short"; tail -n 30 $(CHECKS)/sram_timing_fault_lead/slow.log; exit 1; }
 	@echo "SRAM timing: least leads raised by 1 ns leave all 17 SRAMs short"
+
+# SRAM LEAD WINDOWS
+# What the routed block allows of each SRAM's clock lead at slow: the least
+# lead that its reads need and the most that the paths into it allow, with
+# the grade's sign-off setup margin (scripts/sram_windows.tcl). A derivation
+# for the windows in flow/ldpc_core/sram_lead.tcl, not a check.
+SRAM_WINDOW_MARGIN ?= 0.10
+.PHONY: sram-windows
+sram-windows:
+	@mkdir -p $(CHECKS)/sram_windows$(CHECK_GRADE_SUFFIX)
+	@$(SRAM_ARGS) SRAM_SPEF=$(SPEF_ldpc_core_slow) SRAM_CORNER=slow SRAM_WINDOW_MARGIN=$(SRAM_WINDOW_MARGIN) \
+	  $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/sram_windows.tcl \
+	  > $(CHECKS)/sram_windows$(CHECK_GRADE_SUFFIX)/slow.log 2>&1 \
+	  && grep -q '^SRAM WINDOWS DONE' $(CHECKS)/sram_windows$(CHECK_GRADE_SUFFIX)/slow.log \
+	  || { tail -n 20 $(CHECKS)/sram_windows$(CHECK_GRADE_SUFFIX)/slow.log; exit 1; }
+	@grep -v '^SRAM WINDOWS DONE' $(CHECKS)/sram_windows$(CHECK_GRADE_SUFFIX)/slow.log | sed -n '/^corner/,$$p'
+
+# GRADE DESIGN DESCRIPTIONS
+# The negative control changes a run of the 150 MHz bench in a copy of the
+# sources, and the committed 6.0 ns description must then be found stale.
+GRADE_FAULT := $(CHECKS_SCRATCH)/grade_designs_fault
+.PHONY: grade-designs-fault
+grade-designs-fault:
+	@rm -rf $(GRADE_FAULT) && mkdir -p $(GRADE_FAULT)/designs
+	@cp design.json $(GRADE_FAULT)/ && cp designs/*.json $(GRADE_FAULT)/designs/
+	@sed -i 's/"+test=stall"/"+test=stall +seed=2"/' $(GRADE_FAULT)/design.json
+	@! cmp -s design.json $(GRADE_FAULT)/design.json || { echo "the run was not changed"; exit 1; }
+	@if python3 scripts/grade_designs.py --check --root $(GRADE_FAULT) > $(GRADE_FAULT)/check.log 2>&1; then \
+	  echo "a stale 6.0 ns description passed"; exit 1; fi
+	@grep -q 'FAIL designs/lawsonite_ldpc_6ns.json differs' $(GRADE_FAULT)/check.log \
+	  || { echo "failed, but not on the stale description"; cat $(GRADE_FAULT)/check.log; exit 1; }
+	@echo "grade designs: a stale 6.0 ns description fails"

@@ -51,6 +51,8 @@ r23    9a592df     SRAM model      comparison     \-       \-       \-      \-  
 r24    9a592df     both            mutant draws   \-       \-       \-      \-        \-   \-                  r24-bist-fault-runs
 r25    1b3f100     ldpc_core       release        +0.433   0.000    +0.105  0         0    113,145, 1.84 mm2   r25-release-1.3.2
 r25    1b3f100     lawsonite_ldpc  release        +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r25-release-1.3.2
+r26    5795cc2     ldpc_core       trial 6.0 ns   -0.070   -10.0    met     0         0    113,781, 1.85 mm2   r26-trial-6ns
+r26    5795cc2     lawsonite_ldpc  trial 6.0 ns   +0.232   0.000    met     0         0    1,977, 0.032 mm2    r26-trial-6ns
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
@@ -76,6 +78,11 @@ mutant draws before and after, neither a layout run. r25 is ``make signoff
 RELEASE=1`` from a clean checkout: both levels SIGNOFF PASS on release
 1.3.1's layouts, every own check PASS, then ``make views``; a first run on
 7b9038e failed gatesim on the three fault runs (r24).
+
+Release 1.4: r26 is the trial of the 6.0 ns grade's constraints on release
+1.3.2's RTL and flow. Its rows are the flow's figures at 6.0 ns after the
+ECO stage and the top's trim; sign-off's own reading of that layout at
+6.0 ns is in the record (block setup -0.349 ns).
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and

@@ -97,11 +97,16 @@ step unit_vn bash tests/unit/vn/run.sh build/unit/vn
 step unit_core bash tests/unit/core/run.sh build/unit/core
 step sram_model make sram-model-compare
 step sram_model_fault make sram-model-compare-fault
+step grade_designs python3 scripts/grade_designs.py --check
+step grade_designs_fault make grade-designs-fault
 
 # SIGN-OFF ON THE RTL
 # The two run side by side, each on part of the machine.
 async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
 async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_top_rtl
+# The 6.0 ns grade's configurations on the same RTL: the lock and the bench at 6.0 ns
+async_step signoff_core_6ns_rtl signoff_step signoff/ldpc_core_6ns.toml --only lock,design,bench -j 2 --out build/signoff/ci_core_6ns_rtl
+async_step signoff_top_6ns_rtl signoff_step signoff/lawsonite_ldpc_6ns.toml --only lock,design,bench -j 2 --out build/signoff/ci_top_6ns_rtl
 async_step activity make activity
 async_step syndrome_fault make syndrome-fault
 async_step mutant_proofs make mutant-proofs
