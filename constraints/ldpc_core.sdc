@@ -32,13 +32,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
-# Each stream budget is the top's port budget plus 0.6 ns for the top's port buffer, clamp and wire.
+# Each stream budget is the top's port budget plus the top's share: 0.3 ns on an input for the top's port buffer
+# and wire, 0.6 ns on an output for the clamp, the port buffer and wire (doc/specification.rst, port budgets).
 source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]
 
 # Demodulator stream, west
 set demod_in [get_ports {in_valid in_data[*] in_last}]
-set_input_delay {*}$clk_ref -max 3.3 $demod_in
+set_input_delay {*}$clk_ref -max 3.0 $demod_in
 set_input_delay {*}$clk_ref -min 0.0 $demod_in
 set_output_delay {*}$clk_ref -max 3.3 [get_ports in_ready]
 set_output_delay {*}$clk_ref -min 0.0 [get_ports in_ready]
@@ -47,7 +48,7 @@ set_output_delay {*}$clk_ref -min 0.0 [get_ports in_ready]
 set stream_out [get_ports {out_valid out_data[*] out_last out_status[*]}]
 set_output_delay {*}$clk_ref -max 4.2 $stream_out
 set_output_delay {*}$clk_ref -min 0.0 $stream_out
-set_input_delay {*}$clk_ref -max 4.2 [get_ports out_ready]
+set_input_delay {*}$clk_ref -max 3.9 [get_ports out_ready]
 set_input_delay {*}$clk_ref -min 0.0 [get_ports out_ready]
 
 # Register file and power sequencer, south

@@ -21,9 +21,10 @@ name = "scan_shift"
 sdc = ["constraints/ldpc_core.scan_shift.sdc"]
 
 # PORT BUDGETS
-# The block's share of each path that crosses into the top: the top's port budget plus 0.6 ns for the top's port
-# buffer, clamp and wire on the streams, and one clk period less the top's 3.0 ns on the register-file and
-# sequencer paths (doc/specification.rst, port budgets).
+# The block's share of each path that crosses into the top: the top's port budget plus the top's share on the
+# streams (0.3 ns on an input for its port buffer and wire, 0.6 ns on an output for the clamp, buffer and wire),
+# and one clk period less the top's 3.0 ns on the register-file and sequencer paths (doc/specification.rst,
+# port budgets).
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.0]
@@ -33,14 +34,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "out_*"
-input_ns = [0.0, 4.2]
+input_ns = [0.0, 3.9]
 output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
