@@ -71,16 +71,16 @@ export CORE_GDS      := $(BUILD)/ldpc_core/final/ldpc_core.gds
 # Scripts that each stage sources besides its own
 FLOORPLAN_SCRIPTS := flow/common/lef.tcl flow/common/libraries.tcl flow/common/tracks.tcl flow/common/keepout.tcl \
                      flow/common/pins.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS     := flow/common/libraries.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
+PLACE_SCRIPTS     := flow/common/libraries.tcl flow/common/slew_limit.tcl flow/common/port_buffers.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
                      flow/common/density_report.tcl flow/common/summary.tcl
-CTS_SCRIPTS       := flow/common/libraries.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
+CTS_SCRIPTS       := flow/common/libraries.tcl flow/common/slew_limit.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
                      flow/common/clock_delay.tcl \
                      flow/common/summary.tcl
-ROUTE_SCRIPTS     := flow/common/libraries.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
+ROUTE_SCRIPTS     := flow/common/libraries.tcl flow/common/slew_limit.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
                      flow/common/summary.tcl flow/common/route_settings.tcl flow/common/global_stop.tcl
 FINISH_SCRIPTS    := flow/common/finish.tcl flow/common/lef.tcl flow/common/merge_gds.py
 VIEW_SCRIPTS      := flow/common/views.tcl flow/common/libraries.tcl
-ECO_SCRIPTS       := flow/common/eco.tcl flow/common/libraries.tcl flow/common/route_settings.tcl \
+ECO_SCRIPTS       := flow/common/eco.tcl flow/common/slew_limit.tcl flow/common/libraries.tcl flow/common/route_settings.tcl \
                      flow/common/timing_report.tcl flow/common/clock_report.tcl flow/common/summary.tcl
 
 # Scripts that only the top's stages source
@@ -95,7 +95,10 @@ export CORE_INSERTION_FAST := $(CORE_ABSTRACT)/ldpc_core_fast.insertion
 # The top's clock balance trim, after its ECO stage
 TRIM_SCRIPTS := flow/lawsonite_ldpc/trim.tcl flow/lawsonite_ldpc/balance.tcl flow/common/clock_delay.tcl \
                 flow/common/port_margin.tcl flow/common/route_settings.tcl flow/common/clock_report.tcl \
-                flow/common/timing_report.tcl flow/common/summary.tcl
+                flow/common/timing_report.tcl flow/common/summary.tcl scripts/clock_balance.tcl
+# The trim measures the balance flat against ldpc_core's final netlist and
+# parasitics, as the clock balance check does, with the open timer
+TRIM_CORE_FILES := $(BUILD)/ldpc_core/final/ldpc_core.v $(BUILD)/ldpc_core/final/ldpc_core.spef
 
 # The last routed database of each level, which every view is made from: the
 # ECO stage's, and at the top the clock balance trim's after it
@@ -265,15 +268,16 @@ $(foreach level,ldpc_core lawsonite_ldpc,$(eval $(call level_stages,$(level))))
 # CLOCK BALANCE TRIM
 # The top's buffer into the block's clock pin is sized on the routed top,
 # where the levels' balance is measured on extracted parasitics.
-$(BUILD)/lawsonite_ldpc/trim.sum: $(BUILD)/lawsonite_ldpc/eco/done FORCE
-	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(TRIM_SCRIPTS) $(CORE_INSERTION) $(CORE_LIB_TYP) $(TOOL_FILES))
+$(BUILD)/lawsonite_ldpc/trim.sum: $(BUILD)/lawsonite_ldpc/eco/done $(BUILD)/ldpc_core/finish/done FORCE
+	$(call content_stamp,$@,$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb $(sort $(SDC_FILES_lawsonite_ldpc)) $(TRIM_SCRIPTS) $(CORE_INSERTION) $(CORE_LIB_TYP) $(TRIM_CORE_FILES) $(TOOL_FILES))
 
 $(BUILD)/lawsonite_ldpc/trim/done: $(BUILD)/lawsonite_ldpc/trim.sum
 	@rm -rf $(@D); mkdir -p $(@D)
 	@echo "clock balance trim of lawsonite_ldpc"
 	$(call stage_record,$(@D))
 	@FLOW_LEVEL=lawsonite_ldpc FLOW_RESULTS=$(@D) FLOW_SDC=$(SDC_lawsonite_ldpc) \
-	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb \
+	  FLOW_INPUT=$(BUILD)/lawsonite_ldpc/eco/lawsonite_ldpc.odb FLOW_GRADE_SUFFIX=$(GRADE_SUFFIX_$(FLOW_GRADE)) \
+	  FLOW_CORE_NETLIST=$(word 1,$(TRIM_CORE_FILES)) FLOW_CORE_SPEF=$(word 2,$(TRIM_CORE_FILES)) FLOW_STA=$(STA) \
 	  $(call pnr_run,flow/lawsonite_ldpc/trim.tcl,$(@D)/trim.log)
 	@cat $(@D)/trim.rpt
 	@touch $@

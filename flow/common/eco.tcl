@@ -6,6 +6,7 @@ read_db $::env(FLOW_INPUT)
 source flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/common/slew_limit.tcl
 set_propagated_clock [all_clocks]
 if {$level eq "lawsonite_ldpc"} {
     source flow/common/port_margin.tcl

@@ -26,6 +26,7 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # PORT BUFFERS
 # Every signal port gets a buffer of its own, so that the chip sees one known load and drive at each pin.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source flow/common/port_buffers.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ set results $::env(FLOW_RESULTS)
 read_db $::env(FLOW_INPUT)
 source flow/common/libraries.tcl
 read_sdc $::env(FLOW_SDC)
+source flow/common/slew_limit.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Delay cells are free from here on, for hold repair
@@ -192,12 +193,16 @@ detailed_placement
 # is held back at its leaf, one buffer at a time. Where SRAMs lead by less at
 # either corner, the register tree is delayed at its root the same way, until
 # either every SRAM meets its window or the registers' mean latency reaches
-# 2.2 ns at slow by this stage's estimate, which read 0.34 to 0.39 ns above the
-# extracted latency that the timing views publish (limit 1.9 ns) in the
-# release 1.3 layouts. A step past the limit is taken back.
+# 2.24 ns at slow by this stage's estimate, which read 0.34 to 0.39 ns above
+# the extracted latency that the timing views publish (limit 1.9 ns) in the
+# release 1.3 layouts and 0.36 ns above it in r26's. A step past the limit is
+# taken back. At 2.2 ns r26's third root buffer (2.207 ns) was taken back,
+# which left the SRAMs 0.006 ns short at fast and the block's tree with more
+# wire in its delay than the top's, so that the levels' balance spread over
+# 0.12 ns between slow and fast against 0.095 ns with three buffers (r25).
 source flow/ldpc_core/sram_lead.tcl
 set_propagated_clock [all_clocks]
-set latency_limit 2.2
+set latency_limit 2.24
 set lead_margin 0.05
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
@@ -230,17 +235,23 @@ proc lead_state {} {
     return [list $mean(slow) $shortfall]
 }
 
-estimate_parasitics -placement
-set register_mean [mean [clock_times clk $register_pins]]
-set leaf_delays 0
-foreach entry $sram_leaves {
-    lassign $entry leaf group pins
-    while {$register_mean - [tcl::mathfunc::max {*}[clock_times clk $pins]] > $sram_lead_most($group,slow) - $lead_margin \
-               && $leaf_delays < 40} {
-        delay_clock_loads [list [$leaf findITerm A]]
-        incr leaf_delays
+# Holds back each SRAM that leads by more than its window less the margin,
+# one leaf buffer at a time, against the registers' mean as it stands
+proc hold_back_leaves {} {
+    set register_mean [mean [clock_times clk $::register_pins]]
+    set delays 0
+    foreach entry $::sram_leaves {
+        lassign $entry leaf group pins
+        while {$register_mean - [tcl::mathfunc::max {*}[clock_times clk $pins]] \
+                   > $::sram_lead_most($group,slow) - $::lead_margin && $delays < 40} {
+            delay_clock_loads [list [$leaf findITerm A]]
+            incr delays
+        }
     }
+    return $delays
 }
+estimate_parasitics -placement
+set leaf_delays [hold_back_leaves]
 puts "SRAM leaf delay buffers: $leaf_delays"
 
 set delay_cells {}
@@ -260,11 +271,19 @@ while {$shortfall > 0 && $latency < $latency_limit && [llength $delay_cells] < 1
 }
 puts "register tree delay buffers: [llength $delay_cells]"
 
+# The root's delay raises every lead, so an SRAM that the leaves left inside
+# its window can stand past it now: in r27's first run, bank g_row[0] macro 0
+# led by 1.510 ns against the edge banks' 1.50 ns. The leaves are held back
+# again against the delayed registers.
+set late_leaf_delays [hold_back_leaves]
+puts "SRAM leaf delay buffers after the root delay: $late_leaf_delays"
+
 # PORT BUDGETS BEHIND THE TREE
 # The constraints count port delays from the mean clock arrival once the tree
 # stands, so they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/common/slew_limit.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/common/clock_report.tcl
@@ -274,8 +293,11 @@ source flow/common/clock_report.tcl
 # than their Liberty checks ask, given as hold uncertainty at the SRAM clock
 # pins for the repair alone, on top of the constraints' 0.05 ns. The same
 # margin on every end would pad port and enable paths that setup needs, such
-# as the one from out_ready.
-repair_timing -setup
+# as the one from out_ready. Setup is repaired to 0.15 ns beyond zero: at
+# 6.0 ns sign-off read the bank reads into the check-node transform, over
+# the long wires across the SRAM strip, 0.05 ns below the ECO stage's figure,
+# and the ECO stage can only resize cells on the routed block (r27).
+repair_timing -setup -setup_margin 0.15
 detailed_placement
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1

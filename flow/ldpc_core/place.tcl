@@ -4,6 +4,7 @@ set results $::env(FLOW_RESULTS)
 read_db $::env(FLOW_INPUT)
 source flow/common/libraries.tcl
 read_sdc $::env(FLOW_SDC)
+source flow/common/slew_limit.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Delay cells wait for hold repair behind the clock tree
@@ -144,6 +145,7 @@ puts "SRAM tie cells: $macro_ties, cells left without loads and removed: $remove
 # PORT BUFFERS
 # Every signal port gets a buffer of its own, so that the top sees one known load and drive at each pin.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source flow/common/port_buffers.tcl
 
 # Region boxes, for the buffers below and the density report
 set block [ord::get_db_block]

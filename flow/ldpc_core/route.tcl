@@ -5,6 +5,7 @@ read_db $::env(FLOW_INPUT)
 source flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/common/slew_limit.tcl
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -17,9 +18,10 @@ source flow/common/route_settings.tcl
 set overflow [route_globally $results/congestion.rpt]
 
 # REPAIR ON GLOBAL ROUTES
-# The SRAM inputs keep 0.1 ns of hold in hand, as in the clock tree stage.
+# Setup to 0.15 ns beyond zero and the SRAM inputs with 0.1 ns of hold in
+# hand, as in the clock tree stage.
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 0.15
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
                    -filter "direction == input && name =~ *CLK"]
 set hold_uncertainty 0.05
