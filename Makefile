@@ -40,9 +40,10 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 # GRADE
 # One layout serves both grades. It is built with the functional constraints
-# of FLOW_GRADE: 150mhz (the mode files constraints/LEVEL.MODE.sdc) or 6ns
-# (constraints/LEVEL_6ns.MODE.sdc).
-FLOW_GRADE ?= 150mhz
+# of FLOW_GRADE: 6ns (constraints/LEVEL_6ns.MODE.sdc), the release's, whose
+# layout is signed off at 150 MHz as well, or 150mhz (constraints/LEVEL.MODE.sdc)
+# for a layout of the slower grade alone.
+FLOW_GRADE ?= 6ns
 GRADE_SUFFIX_150mhz :=
 GRADE_SUFFIX_6ns    := _6ns
 ifeq ($(filter 150mhz 6ns,$(FLOW_GRADE)),)

@@ -115,7 +115,7 @@ proc resize_chain {chain update} {
         set original [[$buffer getMaster] getName]
         set best $original
         set best_cost [skew_cost $skew]
-        foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        foreach master [same_kind_sizes $original] {
             if {$master eq $original} {
                 continue
             }
@@ -137,7 +137,16 @@ proc resize_chain {chain update} {
     return $resized
 }
 
-# Buffers between the top's clock gate and the block's clock pin, from the gate
+# The other sizes of a clock buffer or inverter, its own among them
+proc same_kind_sizes {master} {
+    if {[string match sg13g2_inv_* $master]} {
+        return {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+    }
+    return {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+}
+
+# Buffers and inverters between the top's clock gate and the block's clock
+# pin, from the gate. The tree builder drives the pin through either.
 proc core_chain {} {
     set chain {}
     set net [$::block_clock_iterm getNet]
@@ -148,7 +157,8 @@ proc core_chain {} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+            && ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
             break
         }
         set chain [linsert $chain 0 $driver]

@@ -95,7 +95,7 @@ source flow/common/clock_report.tcl
 repair_timing -setup
 detailed_placement
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

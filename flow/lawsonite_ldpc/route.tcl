@@ -61,7 +61,7 @@ set overflow [route_globally $results/congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 set overflow [route_globally $results/congestion.rpt]
