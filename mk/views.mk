@@ -30,6 +30,18 @@ VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc
 VIEWS_TAPS                    ?= signoff/lawsonite_ldpc.toml
 VIEWS_IR_MAPS                 ?= $(BUILD)/checks/ir_maps
 
+# GRADES
+# The one layout is signed off at 150 MHz and at the 6.0 ns grade. Each
+# grade has its own constraints for each mode, its own sign-off runs and IR
+# maps at 1.25 times its own peak; the views carry them all, named with the
+# grade's suffix (none at 150 MHz, _6ns at 6.0 ns).
+VIEWS_GRADE_SUFFIXES              := _150mhz _6ns
+VIEWS_SIGNOFF_ldpc_core_6ns       ?= $(BUILD)/signoff/ldpc_core_6ns
+VIEWS_SIGNOFF_lawsonite_ldpc_6ns  ?= $(BUILD)/signoff/lawsonite_ldpc_6ns
+VIEWS_IR_MAPS_6ns                 ?= $(BUILD)/checks/ir_maps_6ns
+# $(call views_suffix,suffix): the suffix as the names carry it, none at 150 MHz
+views_suffix = $(filter-out _150mhz,$(1))
+
 VIEWS_DEF_ldpc_core      := $(VIEWS_FINAL_ldpc_core)/ldpc_core.def
 VIEWS_DEF_lawsonite_ldpc := $(VIEWS_FINAL_lawsonite_ldpc)/lawsonite_ldpc.def
 VIEWS_WORK  := $(VIEWS)_work
@@ -95,13 +107,14 @@ $(BUILD)/lawsonite_ldpc/abstract/done: $(BUILD)/lawsonite_ldpc/abstract.sum
 # sign-off, because the layout tool's own read 4% more capacitance on the r07
 # top. The top's abstract loses the keep-out from its Metal1 to Metal5
 # obstructions.
+# $(call resolve_sdc,level,mode,grade suffix)
 define resolve_sdc
-@FLOW_LEVEL=$(1) VIEWS_MODE=$(2) FLOW_INPUT=$(VIEWS_DEF_$(1)) \
+@FLOW_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_GRADE_SUFFIX=$(3) FLOW_INPUT=$(VIEWS_DEF_$(1)) \
 	  VIEWS_LIBS_SLOW="$(call views_libs_slow,$(1))" VIEWS_LIBS_FAST="$(call views_libs_fast,$(1))" \
-	  VIEWS_SPEF_SLOW=$(VIEWS)/$(1)_slow.spef VIEWS_SPEF_FAST=$(VIEWS)/$(1)_fast.spef VIEWS_OUT=$(VIEWS)/$(1).$(2).sdc \
+	  VIEWS_SPEF_SLOW=$(VIEWS)/$(1)_slow.spef VIEWS_SPEF_FAST=$(VIEWS)/$(1)_fast.spef VIEWS_OUT=$(VIEWS)/$(1)$(3).$(2).sdc \
 	  $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/views_sdc.tcl \
-	  > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
-@test -s $(VIEWS)/$(1).$(2).sdc
+	  > $(VIEWS_WORK)/sdc_$(1)$(3)_$(2).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/sdc_$(1)$(3)_$(2).log; exit 1; }
+@test -s $(VIEWS)/$(1)$(3).$(2).sdc
 
 endef
 
@@ -123,11 +136,13 @@ endef
 # The IR maps are made apart from the views, so their folder is checked first.
 $(VIEWS)/gathered: $(BUILD)/ldpc_core/abstract/done $(VIEWS_ABSTRACT_lawsonite_ldpc)/done \
                    $(BUILD)/ldpc_core/finish/done $(VIEWS_FINISHED_lawsonite_ldpc) \
-                   $(sort $(SDC_FILES_ldpc_core) $(SDC_FILES_lawsonite_ldpc)) $(VIEWS_UPF) $(VIEWS_GATHER_SCRIPTS)
+                   $(sort $(wildcard constraints/*.sdc)) $(VIEWS_UPF) $(VIEWS_GATHER_SCRIPTS)
 	@test -s $(VIEWS_IR_MAPS)/report.txt || { echo "no IR maps in $(VIEWS_IR_MAPS): make those of the release $(VIEWS_RELEASE)" \
 	  "top there, or name their folder with VIEWS_IR_MAPS"; exit 1; }
+	@test -s $(VIEWS_IR_MAPS_6ns)/report.txt || { echo "no IR maps of the 6.0 ns grade in $(VIEWS_IR_MAPS_6ns): make those" \
+	  "of the release $(VIEWS_RELEASE) top there, or name their folder with VIEWS_IR_MAPS_6ns"; exit 1; }
 	@rm -rf $(VIEWS) $(VIEWS_WORK)
-	@mkdir -p $(VIEWS)/ir_maps $(VIEWS_WORK)
+	@mkdir -p $(VIEWS)/ir_maps $(VIEWS)/ir_maps_6ns $(VIEWS_WORK)
 	@echo "hand-off views of release $(VIEWS_RELEASE) in $(VIEWS)"
 	$(call stage_record,$(VIEWS))
 
@@ -144,9 +159,11 @@ $(VIEWS)/gathered: $(BUILD)/ldpc_core/abstract/done $(VIEWS_ABSTRACT_lawsonite_l
 	$(foreach level,ldpc_core lawsonite_ldpc,$(call extract_level,$(level)))
 	@rm -f $(VIEWS_WORK)/*_nominal.spef
 
-	$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(call resolve_sdc,$(level),$(mode))))
+	$(foreach grade,$(VIEWS_GRADE_SUFFIXES),$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(call resolve_sdc,$(level),$(mode),$(call views_suffix,$(grade))))))
 	@cp $(VIEWS_IR_MAPS)/*.png $(VIEWS_IR_MAPS)/*.voltage.csv $(VIEWS_IR_MAPS)/report.txt $(VIEWS)/ir_maps/ \
 	  || { echo "IR maps incomplete in $(VIEWS_IR_MAPS)"; exit 1; }
+	@cp $(VIEWS_IR_MAPS_6ns)/*.png $(VIEWS_IR_MAPS_6ns)/*.voltage.csv $(VIEWS_IR_MAPS_6ns)/report.txt $(VIEWS)/ir_maps_6ns/ \
+	  || { echo "IR maps incomplete in $(VIEWS_IR_MAPS_6ns)"; exit 1; }
 	@touch $@
 
 # READ-BACK
@@ -159,13 +176,14 @@ readback = ( $(3) ) > /dev/null 2>&1; status=$$?; \
 	printf '%s  %-40s %s\n' $$verdict '$(2)' "$${summary:-exit code $$status and no summary, see readback/$(1).log}" \
 	  | tee -a $(VIEWS)/readback/verdicts.txt
 
+# $(call sdc_readback,level,mode,corner,grade suffix), against the sign-off run of the level at that grade
 define sdc_readback
-@$(call readback,sdc_$(1)_$(2)_$(3),$(1).$(2).sdc at $(3),VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
-	  VIEWS_SDC=$(VIEWS)/$(1).$(2).sdc VIEWS_NETLIST=$(VIEWS)/$(1).v VIEWS_SPEF=$(VIEWS)/$(1)_$(3).spef \
+@$(call readback,sdc_$(1)$(4)_$(2)_$(3),$(1)$(4).$(2).sdc at $(3),VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
+	  VIEWS_SDC=$(VIEWS)/$(1)$(4).$(2).sdc VIEWS_NETLIST=$(VIEWS)/$(1).v VIEWS_SPEF=$(VIEWS)/$(1)_$(3).spef \
 	  VIEWS_LIBS="$(call views_libs_$(3),$(1))" VIEWS_TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
-	  VIEWS_EXPECTED=$$(awk '$$1 == "$(2)" && $$2 == "$(3)" { print $$3 }' $(VIEWS)/readback/signoff_$(1).txt) \
+	  VIEWS_EXPECTED=$$(awk '$$1 == "$(2)" && $$2 == "$(3)" { print $$3 }' $(VIEWS)/readback/signoff_$(1)$(4).txt) \
 	  $(STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/views_sdc_check.tcl \
-	  > $(VIEWS)/readback/sdc_$(1)_$(2)_$(3).log 2>&1)
+	  > $(VIEWS)/readback/sdc_$(1)$(4)_$(2)_$(3).log 2>&1)
 
 endef
 
@@ -240,19 +258,36 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	    build/ldpc_core/abstract/ldpc_core_fast.lib=$(VIEWS)/ldpc_core_fast.lib \
 	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) \
 	  --out $(VIEWS)/readback/signoff_lawsonite_ldpc.txt > $(VIEWS)/readback/signoff_lawsonite_ldpc.log 2>&1)
+	@$(call readback,signoff_ldpc_core_6ns,sign-off run of ldpc_core at 6.0 ns,python3 scripts/views_signoff.py \
+	  --level ldpc_core --run $(VIEWS_SIGNOFF_ldpc_core_6ns) --modes $(VIEWS_MODES_ldpc_core) \
+	  --same $(VIEWS_RECORDED_ldpc_core)=$(VIEWS_DEF_ldpc_core) \
+	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) --out $(VIEWS)/readback/signoff_ldpc_core_6ns.txt \
+	  > $(VIEWS)/readback/signoff_ldpc_core_6ns.log 2>&1)
+	@$(call readback,signoff_lawsonite_ldpc_6ns,sign-off run of lawsonite_ldpc at 6.0 ns,python3 scripts/views_signoff.py \
+	  --level lawsonite_ldpc --run $(VIEWS_SIGNOFF_lawsonite_ldpc_6ns) --modes $(VIEWS_MODES_lawsonite_ldpc) \
+	  --same $(VIEWS_RECORDED_lawsonite_ldpc)=$(VIEWS_DEF_lawsonite_ldpc) \
+	    build/ldpc_core/abstract/ldpc_core.lef=$(BUILD)/ldpc_core/abstract/ldpc_core.lef \
+	    build/ldpc_core/abstract/ldpc_core_slow.lib=$(VIEWS)/ldpc_core_slow.lib \
+	    build/ldpc_core/abstract/ldpc_core_fast.lib=$(VIEWS)/ldpc_core_fast.lib \
+	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) \
+	  --out $(VIEWS)/readback/signoff_lawsonite_ldpc_6ns.txt > $(VIEWS)/readback/signoff_lawsonite_ldpc_6ns.log 2>&1)
 
-	$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(foreach corner,slow fast,$(call sdc_readback,$(level),$(mode),$(corner)))))
+	$(foreach grade,$(VIEWS_GRADE_SUFFIXES),$(foreach level,ldpc_core lawsonite_ldpc,$(foreach mode,$(VIEWS_MODES_$(level)),$(foreach corner,slow fast,$(call sdc_readback,$(level),$(mode),$(corner),$(call views_suffix,$(grade)))))))
 	@$(call readback,ir_maps,ir_maps/,python3 scripts/views_ir.py --maps $(VIEWS)/ir_maps \
 	  --def ldpc_core=$(VIEWS_DEF_ldpc_core) lawsonite_ldpc=$(VIEWS_DEF_lawsonite_ldpc) \
 	  --rails VDD VDD_DEC > $(VIEWS)/readback/ir_maps.log 2>&1)
+	@$(call readback,ir_maps_6ns,ir_maps_6ns/,python3 scripts/views_ir.py --maps $(VIEWS)/ir_maps_6ns \
+	  --def ldpc_core=$(VIEWS_DEF_ldpc_core) lawsonite_ldpc=$(VIEWS_DEF_lawsonite_ldpc) \
+	  --rails VDD VDD_DEC > $(VIEWS)/readback/ir_maps_6ns.log 2>&1)
 
 	@{ echo "Hand-off views of release $(VIEWS_RELEASE) in $(VIEWS), read back $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	   echo "commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --short)" || echo ' with uncommitted changes')"; \
 	   echo "layout: $(VIEWS_DEF_ldpc_core) sha256 $$(sha256sum < $(VIEWS_DEF_ldpc_core) | cut -c 1-12)"; \
 	   echo "        $(VIEWS_DEF_lawsonite_ldpc) sha256 $$(sha256sum < $(VIEWS_DEF_lawsonite_ldpc) | cut -c 1-12)"; \
 	   echo "abstracts: $(VIEWS_ABSTRACT_ldpc_core) and $(VIEWS_ABSTRACT_lawsonite_ldpc)"; \
-	   echo "sign-off runs: $(VIEWS_SIGNOFF_ldpc_core) and $(VIEWS_SIGNOFF_lawsonite_ldpc)"; \
-	   echo "IR maps: $(VIEWS_IR_MAPS)"; \
+	   echo "sign-off runs: $(VIEWS_SIGNOFF_ldpc_core) and $(VIEWS_SIGNOFF_lawsonite_ldpc) at 150 MHz,"; \
+	   echo "               $(VIEWS_SIGNOFF_ldpc_core_6ns) and $(VIEWS_SIGNOFF_lawsonite_ldpc_6ns) at 6.0 ns"; \
+	   echo "IR maps: $(VIEWS_IR_MAPS) at 150 MHz, $(VIEWS_IR_MAPS_6ns) at 6.0 ns"; \
 	   echo; \
 	   cat $(VIEWS)/readback/verdicts.txt; \
 	   echo; \
@@ -271,7 +306,9 @@ $(VIEWS)/done: $(VIEWS)/gathered $(VIEWS_CHECK_SCRIPTS)
 	   echo "spef     design, nets and capacitance unit of each corner against sign-off's own files"; \
 	   echo "sign-off the run's record names this DEF by its hash, and it timed the cells with the same Liberty"; \
 	   echo "sdc      read alone in a fresh timer session with the views' netlist and SPEF of the corner: worst setup"; \
-	   echo "         at slow and hold at fast within $(VIEWS_SDC_TOLERANCE) ns of sign-off's figure for the mode"; \
+	   echo "         at slow and hold at fast within $(VIEWS_SDC_TOLERANCE) ns of sign-off's figure for the mode, at"; \
+	   echo "         150 MHz (LEVEL.MODE.sdc) against the 150 MHz runs and at 6.0 ns (LEVEL_6ns.MODE.sdc) against"; \
+	   echo "         the 6.0 ns runs"; \
 	   echo "ir_maps  PNGs decoded, per-node files parsed against the DEF's instances, the maps' own report at"; \
 	   echo "         1.25 times the peak power and passing"; \
 	   echo; \
@@ -321,6 +358,17 @@ views-fault: $(VIEWS)/gathered
 	  VIEWS_LIBS="$(call views_libs_fast,lawsonite_ldpc)" VIEWS_TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
 	  VIEWS_EXPECTED=$$(awk '$$1 == "func" && $$2 == "fast" { print $$3 }' $(VIEWS_FAULT)/signoff_lawsonite_ldpc.txt) \
 	  $(STA) -no_init -no_splash -exit scripts/views_sdc_check.tcl > $(VIEWS_FAULT)/sdc_reference.log 2>&1)
+
+	@python3 scripts/views_signoff.py --level lawsonite_ldpc --run $(VIEWS_SIGNOFF_lawsonite_ldpc_6ns) \
+	  --modes $(VIEWS_MODES_lawsonite_ldpc) --same $(VIEWS_RECORDED_lawsonite_ldpc)=$(VIEWS_DEF_lawsonite_ldpc) \
+	  --cell-lib slow=$(VIEWS_CELL_LIB_SLOW) fast=$(VIEWS_CELL_LIB_FAST) --out $(VIEWS_FAULT)/signoff_lawsonite_ldpc_6ns.txt \
+	  > $(VIEWS_FAULT)/signoff_6ns.log 2>&1 || { echo "the faults need the 6.0 ns sign-off's figures of this layout"; tail -n 3 $(VIEWS_FAULT)/signoff_6ns.log; exit 1; }
+	@$(call views_fault,sdc_grade,the 150 MHz func constraints read against the 6.0 ns sign-off,off by,\
+	  VIEWS_LEVEL=lawsonite_ldpc VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_SDC=$(VIEWS)/lawsonite_ldpc.func.sdc \
+	  VIEWS_NETLIST=$(VIEWS)/lawsonite_ldpc.v VIEWS_SPEF=$(VIEWS)/lawsonite_ldpc_slow.spef \
+	  VIEWS_LIBS="$(call views_libs_slow,lawsonite_ldpc)" VIEWS_TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
+	  VIEWS_EXPECTED=$$(awk '$$1 == "func" && $$2 == "slow" { print $$3 }' $(VIEWS_FAULT)/signoff_lawsonite_ldpc_6ns.txt) \
+	  $(STA) -no_init -no_splash -exit scripts/views_sdc_check.tcl > $(VIEWS_FAULT)/sdc_grade.log 2>&1)
 
 	@{ echo "source $(SDC_HELPER_DIR)/sdc.tcl"; cat $(VIEWS)/lawsonite_ldpc.func.sdc; } > $(VIEWS_FAULT)/sourcing.sdc
 	@$(call views_fault,sdc_source,constraints that source the helper,holds a source command,\

@@ -22,10 +22,12 @@ foreach corner {slow fast} {
 # Read from the project's root, where the mode's file finds the level's shared
 # constraints. The written file holds every port budget against a pin.
 set ::clock_tree_built 1
-if {[catch {source constraints/$level.$mode.sdc} message]} {
-    puts "Error: constraints/$level.$mode.sdc: $message"
+# VIEWS_GRADE_SUFFIX is empty at 150 MHz and _6ns at the 6.0 ns grade.
+set sdc constraints/$level$::env(VIEWS_GRADE_SUFFIX).$mode.sdc
+if {[catch {source $sdc} message]} {
+    puts "Error: $sdc: $message"
     exit 1
 }
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 6 $::env(VIEWS_OUT)
-puts "wrote $::env(VIEWS_OUT) from constraints/$level.$mode.sdc"
+puts "wrote $::env(VIEWS_OUT) from $sdc"
