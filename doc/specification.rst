@@ -575,17 +575,26 @@ meets its lead below.
 Inside ldpc_core each SRAM clock pin is clocked ahead of its registers, which
 adds the same to the read path's slack and covers the macros' input hold of
 up to 1.03 ns at the slow corner. The lead that each group of SRAMs needs,
-derived from the macros' hold and the shortest paths into them, and the most
-that write setup allows, are listed in flow/ldpc_core/sram_lead.tcl, which the
-tree stage and the SRAM timing check both read.
+derived from the macros' hold, the shortest paths into them and, at slow, the
+reads, and the most that the paths into them allow, are listed in
+flow/ldpc_core/sram_lead.tcl, which the tree stage and the SRAM timing check
+both read. The one layout is built to the 6.0 ns grade's windows, which hold
+at 150 MHz with 0.666 ns more on every path. At 6.0 ns the SRAMs'
+clock-to-output of 5.15 to 5.57 ns at slow leaves a read into its register
+short without the lead, and the edge banks' reads need up to 0.93 ns of it;
+the inputs of the product memories and the input buffer allow 2.2 and 2.9 ns
+(``make sram-windows``, r26).
 
 =================================  ==================  ==================  =========
 SRAMs                              least lead at slow  least lead at fast  most lead
 =================================  ==================  ==================  =========
-input buffer (256x48)              0.85 ns             0.45 ns             3.00 ns
-partial-product memories (256x64)  0.90 ns             0.45 ns             3.00 ns
-edge banks (2P 256x32)             0.55 ns             0.35 ns             1.50 ns
+input buffer (256x48)              0.85 ns             0.45 ns             2.80 ns
+partial-product memories (256x64)  0.90 ns             0.45 ns             2.20 ns
+edge banks (2P 256x32)             0.95 ns             0.35 ns             1.50 ns
 =================================  ==================  ==================  =========
+
+Until release 1.4 the windows were those of 150 MHz: 0.55 ns least at slow
+for the edge banks, and 3.00 ns most for the other two groups.
 
 Clock gating
 ------------
@@ -635,8 +644,8 @@ from a stopped variable-node side.
 
 The decision register loads only with dec_wr_en, and the serializer only on a
 take or on a beat of a held frame. The serializer's gate opens for the whole
-held frame and not for each beat, because out_ready arrives 4.2 ns into the
-cycle (its port budget), too late for the gate.
+held frame and not for each beat, because out_ready arrives 3.9 ns into the
+cycle (its port budget in ldpc_core), too late for the gate.
 
 Every gate's test enable is scan_en, so every gate is open in scan shift and
 every chain shifts through the gated groups. Scan capture (scan_en low) runs
@@ -900,18 +909,51 @@ Port budgets
 The internal budget is the period less the 0.2 ns setup uncertainty and the
 external delay. The stream paths that cross ldpc_core's boundary are split
 between the levels, and ldpc_core's constraints take the external delay plus
-the top's share, referred to a clock that carries L as latency.
+the top's share, referred to a clock that carries L as latency. The top's
+share is 0.3 ns on an input, for its port buffer and wire, and 0.6 ns on an
+output, for the isolation clamp, the port buffer and wire. The 6.0 ns trial
+measured 0.12 to 0.17 ns on the inputs and 0.45 ns on out_data (r26); until
+release 1.4 every stream took 0.6 ns, which left out_ready 0.07 ns short in
+ldpc_core at 6.0 ns. The external delays and the shares are absolute, so
+ldpc_core's own budgets are the same at both grades, and its internal
+budgets are 0.666 ns shorter at 6.0 ns.
 
-==========================  ===========  ========  ==========  =========  =========
-path                        clock        external  internal    top share  ldpc_core
-==========================  ===========  ========  ==========  =========  =========
-in_* (west)                 clk          2.7 ns    3.766 ns    0.6 ns     3.166 ns
-out_* (east)                clk          3.6 ns    2.866 ns    0.6 ns     2.266 ns
-s_axi_*, irq (south)        aclk         6.7 ns    6.432 ns    all        none
-cfg_* and bist_start        aclk to clk  none      6.466 ns    3.0 ns     3.466 ns
-sts_* and bist_* outputs    clk to aclk  none      6.466 ns    3.0 ns     3.466 ns
-pwr_req, pwr_good, pwr_ack  none         none      3.0 ns max  all        none
-==========================  ===========  ========  ==========  =========  =========
+At 150 MHz (6.666 ns):
+
+=============================  ===========  ========  ==========  =========  =========
+path                           clock        external  internal    top share  ldpc_core
+=============================  ===========  ========  ==========  =========  =========
+in_valid, in_data, in_last     clk          2.7 ns    3.766 ns    0.3 ns     3.466 ns
+in_ready                       clk          2.7 ns    3.766 ns    0.6 ns     3.166 ns
+out_ready                      clk          3.6 ns    2.866 ns    0.3 ns     2.566 ns
+out_valid, out_data, out_last  clk          3.6 ns    2.866 ns    0.6 ns     2.266 ns
+s_axi_*, irq (south)           aclk         6.7 ns    6.432 ns    all        none
+cfg_* and bist_start           aclk to clk  none      6.466 ns    3.0 ns     3.466 ns
+sts_* and bist_* outputs       clk to aclk  none      6.466 ns    3.0 ns     3.466 ns
+pwr_req, pwr_good, pwr_ack     none         none      3.0 ns max  all        none
+=============================  ===========  ========  ==========  =========  =========
+
+At the 6.0 ns grade:
+
+=============================  ===========  ========  ==========  =========  =========
+path                           clock        external  internal    top share  ldpc_core
+=============================  ===========  ========  ==========  =========  =========
+in_valid, in_data, in_last     clk          2.7 ns    3.1 ns      0.3 ns     2.8 ns
+in_ready                       clk          2.7 ns    3.1 ns      0.6 ns     2.5 ns
+out_ready                      clk          3.6 ns    2.2 ns      0.3 ns     1.9 ns
+out_valid, out_data, out_last  clk          3.6 ns    2.2 ns      0.6 ns     1.6 ns
+s_axi_*, irq (south)           aclk         6.7 ns    5.1 ns      all        none
+cfg_* and bist_start           aclk to clk  none      5.8 ns      3.0 ns     2.8 ns
+sts_* and bist_* outputs       clk to aclk  none      5.8 ns      3.0 ns     2.8 ns
+pwr_req, pwr_good, pwr_ack     none         none      3.0 ns max  all        none
+=============================  ===========  ========  ==========  =========  =========
+
+ldpc_core's constraints give the external delay and the top's share
+together: 3.0 ns on in_valid, in_data and in_last, 3.3 ns on in_ready, 3.9 ns
+on out_ready, 4.2 ns on out_valid, out_data, out_last and out_status, and
+3.0 ns on the register-file and sequencer ports, at both grades. The s_axi_*
+internal budget is that of aclk (13.332 and 12.0 ns) less the 0.2 ns
+uncertainty and the 6.7 ns external delay on each side of a register.
 
 pwr_ack has no output budget. A 6.7 ns budget on a 6.666 ns clock would leave
 -0.234 ns before any logic, so the power-control ports are asynchronous levels

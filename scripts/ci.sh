@@ -116,7 +116,8 @@ step activity_fault make activity-fault
 
 # FLOW AT FULL SIZE
 # The layout's thread count is pinned: the tools' results differ with it, and
-# the releases are built with eight.
+# the releases are built with eight. The one layout is built with the 6.0 ns
+# grade's constraints (the Makefile's FLOW_GRADE) and judged at both grades.
 step flow make all THREADS=8
 step check_floorplan make check-floorplan
 step check_layout make check-layout
@@ -130,11 +131,15 @@ step scan_shift make scan-shift
 step decoder_off make decoder-off
 step bist_netlist make bist-netlist
 open_step flat_timing flat_timing make flat-timing
+open_step flat_timing_6ns flat_timing_6ns make flat-timing CHECK_GRADE=6ns
 step clock_balance make clock-balance
+step clock_balance_6ns make clock-balance CHECK_GRADE=6ns
 
 # CONSTRAINTS ON THE PLACED LEVELS
 step early_core signoff_step signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.def -j "$JOBS" --out build/signoff/ci_core_early
 step early_top signoff_step signoff/lawsonite_ldpc.toml --early build/lawsonite_ldpc/place/lawsonite_ldpc.def -j "$JOBS" --out build/signoff/ci_top_early
+step early_core_6ns signoff_step signoff/ldpc_core_6ns.toml --early build/ldpc_core/place/ldpc_core.def -j "$JOBS" --out build/signoff/ci_core_6ns_early
+step early_top_6ns signoff_step signoff/lawsonite_ldpc_6ns.toml --early build/lawsonite_ldpc/place/lawsonite_ldpc.def -j "$JOBS" --out build/signoff/ci_top_6ns_early
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
