@@ -1,27 +1,63 @@
 # PORT BUFFERS STAY
-# The buffer that buffer_ports gives each signal port is held, so that no
-# repair takes it out to buffer the port's net again: in r27 the top's setup
-# repair at placement removed rst_n's buffer and left the pin on five cells,
-# which sign-off's port_buffers item fails. Returns the buffers held.
+# Each signal port keeps one buffer of its own, which no repair may take out
+# to buffer the port's net again: in r27 the timing-driven placement had put
+# a repair buffer on rst_n before buffer_ports ran, so buffer_ports left the
+# port alone, and the top's setup repair then took that buffer out and left
+# the pin on five cells, which sign-off's port_buffers item fails. An input
+# whose net reaches anything but one buffer, and an output driven by
+# anything but a buffer, gets one here; then every buffer on a port's net is
+# held. Returns the buffers added and held.
 proc hold_port_buffers {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        set buffered 0
+        if {[$bterm getIoType] eq "INPUT"} {
+            set buffered [expr {[llength $iterms] == 1
+                                && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+        } else {
+            foreach iterm $iterms {
+                if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set buffered 1
+                }
+            }
+        }
+        if {!$buffered} {
+            if {[$bterm getIoType] eq "INPUT"} {
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                    -buffer_name port_buffer -net_name port_buffer_net
+            } else {
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
+                    -buffer_name port_buffer -net_name port_buffer_net
+            }
+            incr added
+        }
+    }
     set held {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set name [$inst getName]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
-                && ([string match input* $name] || [string match output* $name])} {
-                lappend held $name
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend held [$inst getName]
             }
         }
     }
     if {[llength $held]} {
         set_dont_touch [get_cells $held]
     }
-    return [llength $held]
+    return [list $added [llength $held]]
 }
-puts "port buffers held: [hold_port_buffers]"
+lassign [hold_port_buffers] port_buffers_added port_buffers_held
+puts "port buffers: $port_buffers_added added, $port_buffers_held held"
