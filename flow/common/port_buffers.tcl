@@ -6,13 +6,22 @@
 # the pin on five cells, which sign-off's port_buffers item fails. An input
 # whose net reaches anything but one buffer, and an output driven by
 # anything but a buffer, gets one here; then every buffer on a port's net is
-# held. Returns the buffers added and held.
+# held. Clock ports are left to the clock trees. Returns the ports given a
+# buffer and the number of buffers held.
 proc hold_port_buffers {} {
     set block [ord::get_db_block]
-    set added 0
+    # Clock ports are the trees' roots, not the ports' buffers'
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set added {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+            || [$bterm getName] in $clock_ports} {
             continue
         }
         set iterms [$net getITerms]
@@ -38,13 +47,14 @@ proc hold_port_buffers {} {
                 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
                     -buffer_name port_buffer -net_name port_buffer_net
             }
-            incr added
+            lappend added [$bterm getName]
         }
     }
     set held {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+            || [$bterm getName] in $clock_ports} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -60,4 +70,4 @@ proc hold_port_buffers {} {
     return [list $added [llength $held]]
 }
 lassign [hold_port_buffers] port_buffers_added port_buffers_held
-puts "port buffers: $port_buffers_added added, $port_buffers_held held"
+puts "port buffers: [llength $port_buffers_added] added ($port_buffers_added), $port_buffers_held held"
