@@ -47,7 +47,7 @@ set sram_lead_most(edge_banks,slow)        1.50
 # 70 against the 25 that its layout had (707 before the lead). The slew bound
 # of release 1.4's repairs (flow/common/slew_limit.tcl) buffers the long nets
 # of the BIST data broadcast from u_mbist, whose slow edges had delayed it
-# enough for the macros' hold at fast: r27's two runs left 68 and 77, 48 of
+# enough for the macros' hold at fast: r27's runs left 68, 77 and 41, 48 of
 # the 77 on BIST data inputs and 23 on the product memories' data, with hold
 # into the SRAMs +0.22 ns at fast.
 set sram_delayed_inputs_limit 100
