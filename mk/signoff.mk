@@ -28,39 +28,31 @@ signoff: signoff-runs signoff-checks signoff-summary
 
 # SIGN-OFF RUNS
 # Four runs judge the one layout: each level at 150 MHz (signoff/LEVEL.toml)
-# and at the 6.0 ns grade (signoff/LEVEL_6ns.toml). The two grades of a level
-# run side by side, each on half of SIGNOFF_JOBS. A block run that ends in
-# PASS, OPEN or FAIL has written its report, so the top of the same grade can
-# run. ERROR or no verdict at all leaves it unjudged.
+# and at the 6.0 ns grade (signoff/LEVEL_6ns.toml), one after another, since
+# two of ldpc_core's runs side by side ran out of memory (r28). A block run
+# that ends in PASS, OPEN or FAIL has written its report, so the top of the
+# same grade can run. ERROR or no verdict at all leaves it unjudged.
 SIGNOFF_GRADES := 150mhz 6ns
-SIGNOFF_HALF   := $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-# $(call signoff_pair,level), both grades of a level side by side
-define signoff_pair
-	@echo "sign-off of $(1) at 150 MHz and at 6.0 ns"
-	@\
-	for grade in $(SIGNOFF_GRADES); do \
+# $(call signoff_grades,level), the level's run at each grade
+define signoff_grades
+	@for grade in $(SIGNOFF_GRADES); do \
 	  run=$(1)$$(test $$grade = 6ns && echo _6ns); \
 	  block=ldpc_core$$(test $$grade = 6ns && echo _6ns); \
+	  echo "sign-off of $$run"; \
 	  if test $(1) = ldpc_core || grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/$$block.log; then \
-	    { $(call run_step,$$run,signoff run signoff/$$run.toml -j $(SIGNOFF_HALF) $(SIGNOFF_OPTIONS)); } \
-	      > $(SIGNOFF_STEPS)/$$run.out 2>&1 & \
+	    $(call run_step,$$run,signoff run signoff/$$run.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
 	  else \
 	    $(call skip_step,$$run,the sign-off of $$block gave no verdict); \
 	  fi; \
-	done; \
-	wait; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  run=$(1)$$(test $$grade = 6ns && echo _6ns); \
-	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|not started)' $(SIGNOFF_STEPS)/$$run.log | sed "s/^/$$run: /"; \
 	done
 endef
 
 signoff-runs: $(BUILD)/ldpc_core/finish/done $(BUILD)/lawsonite_ldpc/finish/done
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
-	$(call signoff_pair,ldpc_core)
-	$(call signoff_pair,lawsonite_ldpc)
+	$(call signoff_grades,ldpc_core)
+	$(call signoff_grades,lawsonite_ldpc)
 
 # OWN CHECKS
 # Scan shift, decoder-off, the netlist BIST and the layout rules judge the one
