@@ -414,3 +414,19 @@ rows below are what the review and the layout trials found.
      - The flops of each branch are stitched together (scan_stitch.tcl),
        and the hold cells after routing fell to 316.
      - ``make scan-shift``, sign-off hold in scan_shift mode
+
+Release 1.4, the 6.0 ns grade
+-----------------------------
+
+The 6.0 ns trial on release 1.3.2's RTL (r26) failed no class that the RTL
+had to answer: the SRAM reads met with the clock lead, the paths into the
+SRAMs within it, the check-node datapath after the ECO stage, and the port,
+BIST-compare and hold misses closed in the layout and in the split of the
+port budgets (r27). The pipeline, the port registers and the memories'
+timing in cycles are unchanged, so release 1.4 has no architecture change to
+review and no finding of its own. The rows above whose figures depend on the
+period are covered at both grades: DR-8 and RG-4 by the sign-off of the top
+and ``make flat-timing`` and ``make clock-balance`` with ``CHECK_GRADE=6ns``
+as well, DR-13 by ``make sram-timing`` at both grades against the lead
+windows of the 6.0 ns grade (flow/ldpc_core/sram_lead.tcl), each in r28
+and in the release run r29.

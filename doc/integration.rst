@@ -253,12 +253,26 @@ Resets follow these rules (the behaviour is in doc/interface.rst, Resets):
 Clocks
 ======
 
-=====  ==========================  =================================
-clock  period                      source
-=====  ==========================  =================================
-clk    6.666 ns, 40 ns in shift    chip clock generator
-aclk   13.332 ns, 40 ns in shift   same generator, synchronous to clk
-=====  ==========================  =================================
+The block comes in two grades, one layout signed off at both (release 1.4).
+The periods hold at slow, 1.08 V, 125 C.
+
+=====  ==========================  ==========================  =================================
+clock  150 MHz grade               6.0 ns grade                source
+=====  ==========================  ==========================  =================================
+clk    6.666 ns, 40 ns in shift    6.0 ns, 40 ns in shift      chip clock generator
+aclk   13.332 ns, 40 ns in shift   12.0 ns, 40 ns in shift     same generator, synchronous to clk
+=====  ==========================  ==========================  =================================
+
+A chip that runs the block at 150 MHz times it with the 150 MHz grade's
+constraints, one file a mode: lawsonite_ldpc.func.sdc, .decoder_off.sdc and
+.scan_shift.sdc in the views (constraints/lawsonite_ldpc.MODE.sdc in the
+repository). A chip that runs it at 166.7 MHz takes the 6.0 ns grade's:
+lawsonite_ldpc_6ns.func.sdc, .decoder_off.sdc and .scan_shift.sdc. The two
+differ in the clk and aclk periods of func and decoder_off alone, which
+constraints/grade_150mhz.sdc and grade_6ns.sdc set; port budgets, derates,
+uncertainty and the scan shift clock are the same. The iteration takes the
+same cycles at both grades, so a frame decodes up to 11% sooner at 6.0 ns
+(see Throughput below).
 
 aclk's rising edges fall on every other rising edge of clk. The block times
 every clk to aclk transfer as a synchronous path of one clk period, with both
@@ -271,7 +285,7 @@ Inside the block the decoder clock gate feeds ldpc_core's tree, in which 13
 clock gates stop the clock of register groups while they idle (specification,
 Clock gating). The tree's insertion delay L, the mean latency of ldpc_core's
 registers, is held to 1.9 ns at slow, where releases 1.0 to 1.2 held it to
-1.5 ns. In release 1.3 it is 1.834 ns at slow and 0.845 ns at fast (r17). Each
+1.5 ns. In release 1.3 it is 1.834 ns at slow and 0.845 ns at fast (r17), and in release 1.4 1.908 ns at slow (0.008 ns over the limit) and 0.875 ns at fast (r28). Each
 gated register sees its gate and one more level of the tree, the tree builder
 pads the ungated registers to match, and the tree is delayed at its root
 until every SRAM clock pin leads its registers by the amount that the
@@ -354,6 +368,22 @@ block's tree, which is partly wire, so the corners are balanced together.
      - 0.995
      - 1.445
      - 2.288
+   * - ldpc_core, clk (14,763), release 1.4 (r28)
+     - 1.059
+     - 1.536
+     - 2.360
+   * - top, clk (44), release 1.4 (r28)
+     - 1.014
+     - 1.504
+     - 2.402
+   * - top against ldpc_core, release 1.4
+     - -0.045
+     - -0.032
+     - +0.042
+   * - top, aclk (221), release 1.4 (r28)
+     - 1.030
+     - 1.495
+     - 2.369
 
 Each figure is the mean of the early and late arrival with the constraints'
 derates. ``make clock-balance`` fails beyond 0.06 ns between the levels on
@@ -371,7 +401,11 @@ extracted parasitics and sizes the buffer between the top's clock gate and
 ldpc_core's clk pin (flow/lawsonite_ldpc/trim.tcl). Its measure reads the
 top 0.004 ns earlier against the block than ``make clock-balance`` at each
 corner (r19). The 0.09 ns between slow and fast comes from the top's
-register chain, which that one buffer cannot take back.
+register chain, which that one buffer cannot take back. Since release 1.4
+the trim also sizes the buffers of the top's register chain and the block's
+clock inverters, by steepest descent, in rounds that each start from the
+flat measure of ``make clock-balance`` itself, so that the model's bias of
+0.005 to 0.007 ns is taken out (r27).
 
 In release 1.3 the registers of both levels see the clock about 0.67 ns later
 at slow than in releases 1.0 and 1.1, because of the clock gates and the SRAM
@@ -596,7 +630,16 @@ of uncertainty at the fast corner.
      - low in func and decoder_off, high in scan_shift
      -
 
-The chip times the block in three modes, one constraints file each:
+The chip's shares are the same at both grades; at 6.0 ns the block's
+share of each path is 0.666 ns less (12.0 ns aclk: 5.1 ns on AXI4-Lite).
+The scan budget is a fifth of the period: 1.333 ns at 150 MHz and 1.2 ns at
+6.0 ns in func and decoder_off. Inside the block, ldpc_core's constraints
+take the chip's share plus the top's: 0.3 ns on the stream inputs (the top's
+port buffer and wire) and 0.6 ns on the stream outputs (clamp, buffer and
+wire), see the specification's port budgets.
+
+The chip times the block in three modes, one constraints file each and one
+set for each grade:
 
 * func, everything at the functional clocks.
 * decoder_off, always-on logic only, with the decoder clock gate closed and
@@ -837,15 +880,18 @@ its view.
      - nets and capacitance of each corner against sign-off's parasitics
    * - SDC
      - lawsonite_ldpc.MODE.sdc for func, decoder_off and scan_shift;
-       ldpc_core.MODE.sdc for func and scan_shift
+       ldpc_core.MODE.sdc for func and scan_shift; the same with _6ns for
+       the 6.0 ns grade
      - each read alone with the views' netlist and SPEF; worst setup at slow
-       and hold at fast within 10 ps of sign-off's figure for the mode
+       and hold at fast within 10 ps of sign-off's figure for the mode at
+       the file's grade
    * - UPF
      - lawsonite_ldpc.upf
      - read_upf of the layout tool on the top's netlist, then every name
        looked up and the supply ports compared with the LEF's supply pins
    * - IR maps
-     - ir_maps/LEVEL.RAIL.png, LEVEL.RAIL.voltage.csv, report.txt
+     - ir_maps/ (150 MHz) and ir_maps_6ns/: LEVEL.RAIL.png,
+       LEVEL.RAIL.voltage.csv, report.txt
      - pictures decoded, node files parsed against the DEF's instances
 
 The chip needs the top's views. The top's netlist instantiates ldpc_core, so
@@ -880,89 +926,115 @@ and power analysis.
   isolation does. That the clamps hold every output of u_core low is covered
   by the decoder-off netlist simulation (``make decoder-off``).
 
-``make views`` gathers the views of release 1.3.1 in build/views. In the
-release run r22 all 24 read-backs passed, the LEF read-backs now including
+``make views`` gathers the views of release 1.4 in build/views, with the
+constraints and IR maps of both grades (see r28 for its read-backs). In the
+release run r22 of release 1.3.1 all 24 read-backs passed, the LEF read-backs now including
 each pin against the level's pin table, and ``make views-fault`` failed
 every read-back on its bad input. Release 1.3 had 24 of 24 in r18, and
 releases 1.1 and 1.2 had 24 of 24 each in r12.
 
 
-Status at release 1.3.2
-=======================
+Status at release 1.4
+=====================
 
-Release 1.3.2 keeps release 1.3.1's RTL, flow and layouts (both final DEFs
-equal r22's). It simulates the SRAMs on the project's model, which behaves
-as the kit's and can carry a stuck cell (see Memory BIST), and adds three
-bench runs of a failing BIST. Release 1.3.1 put the top's pins back at those
-of releases 1.0 to 1.2 (see Pins), held both levels' pins to committed
-tables, and set the levels' clock balance on the routed top (see Clocks).
-Release 1.3 (r17, r18) lowered ldpc_core's power from 268.9 to 182.9 mW with
-13 clock gates and a rebuilt SRAM clock tree. Releases 1.1 and 1.2 were
-signed off together in r12.
+Release 1.4 adds the 6.0 ns grade (see Clocks). It keeps release 1.3.2's RTL,
+and one new layout, built with the 6.0 ns constraints, serves both grades.
+The 6.0 ns trial on release 1.3.2's flow (r26) and the layout attempt (r27)
+are in runs/. Release 1.3.2 (r25) kept release 1.3.1's layouts and added the
+SRAM model; release 1.3.1 put the top's pins back at those of releases 1.0 to
+1.2; release 1.3 lowered ldpc_core's power from 268.9 to 182.9 mW with 13
+clock gates.
 
-The release run r25 was ``make signoff RELEASE=1`` from a clean checkout of
-1b3f100 with an empty build folder. Both levels are signed off under the
-release bars.
+r28 signed the layout off whole at both grades with ``--record``, and the
+release run r29 was ``make signoff RELEASE=1`` from a clean checkout of
+6226613 with an empty build folder.
 
-.. list-table:: Sign-off of release 1.3.2 (r25)
+.. list-table:: Sign-off of release 1.4 (r28)
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 18 18 18
 
    * - figure
-     - ldpc_core
-     - top
-   * - verdict, release bars
+     - ldpc_core, 150 MHz
+     - ldpc_core, 6.0 ns
+     - top, 150 MHz
+     - top, 6.0 ns
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 29 passed
    * - setup, slow
-     - +0.433 ns
-     - +0.765 ns
+     - +0.870 ns
+     - +0.204 ns
+     - +0.856 ns
+     - +0.190 ns
    * - recovery, slow
-     - +0.304 ns
-     - +1.285 ns
+     - +0.916 ns
+     - +0.250 ns
+     - +1.984 ns
+     - +1.984 ns
    * - hold, fast
-     - +0.105 ns
-     - +0.098 ns
-   * - power, workload
-     - 182.9 mW (268.9 mW in release 1.2, r12)
-     - 184.5 mW (270.5 mW in release 1.2, r12)
+     - +0.119 ns
+     - +0.119 ns
+     - +0.132 ns
+     - +0.132 ns
+   * - power, workload, typ
+     - 185.2 mW
+     - 205.7 mW
+     - 186.8 mW
+     - 207.5 mW
    * - IR at peak, sign-off
-     - VDD_DEC 0.10%, VSS 0.10%
-     - VDD 0.04%, VDD_DEC 0.57%, VSS 0.55%
-   * - bench and netlist simulation
-     - 12 runs, on RTL and both netlists from four starts
-     - 12 runs, on RTL and both netlists from four starts
-   * - coverage, lines and branches
-     - 99.0%, 97.9%
-     - 99.0%, 97.2%
-   * - mutants caught
-     - 29 of 30, control 19 of 20
-     - 27 of 30 (bar 26), control 19 of 20
+     - VDD_DEC 0.07%, VSS 0.06%
+     - VDD_DEC 0.08%, VSS 0.06%
+     - VDD 0.06%, VDD_DEC 0.57%, VSS 0.56%
+     - VDD 0.07%, VDD_DEC 0.64%, VSS 0.62%
    * - flat timing, own
      -
-     - setup +0.583 ns, hold +0.094 ns
+     -
+     - setup +0.875 ns, hold +0.104 ns
+     - setup +0.209 ns, hold +0.104 ns
+   * - IR maps at 1.25 times peak, own
+     -
+     -
+     - VDD_DEC 0.46%, VDD 0.18%
+     - VDD_DEC 0.50%, VDD 0.19%
 
-Every own check passed in r25:
+Both grades share the one layout's checks: coverage 99.0% and 97.9% (block)
+and 99.0% and 97.2% (top) of lines and branches, mutants 29 of 30 and 19 of
+20 (block) and 27 of 30 and 19 of 20 (top), DRC and LVS clean, equivalence
+proved. The own checks of the one netlist passed once: scan shift through all
+18 chains (15,028 flops), decoder-off (20,183 clk cycles, 8 frames), the
+netlist BIST, and the layout checks (18 of 18, every pin at its table). Those
+whose figures depend on the period passed at each grade: flat timing and the
+IR maps above, the SRAM timing (read setup +1.184 ns at 150 MHz and +0.518 ns
+at 6.0 ns, hold into the SRAMs +0.216 ns, 41 of 4,848 inputs on delay cells,
+every SRAM in its lead window), the clock balance (+0.042, -0.032 and
+-0.045 ns at slow, typ and fast) and the power by group.
 
-* scan shift through all 18 chains (15,028 flops), and a cut chain fails;
-* decoder-off simulation, 20,183 clk cycles with no unknown, 8 frames;
-* netlist BIST, pass 2,602 clk cycles after the request, and a stuck read
-  bit or a stuck cell fails;
-* flat timing, setup +0.583 ns and hold +0.094 ns;
-* IR maps at 1.25 times peak, VDD_DEC over both levels 0.46%, VDD 0.17%;
-* layout checks, 18 of 18, and every pin of both levels' DEF and LEF equal
-  to its table;
-* SRAM timing, every SRAM clock pin within its lead window (1.186 to
-  1.488 ns at slow), 25 of the 4,848 SRAM inputs on delay cells (limit 70),
-  hold into the SRAMs +0.145 ns at fast;
-* clock balance, top clk against ldpc_core +0.048, -0.026 and -0.048 ns at
-  slow, typ and fast (bound 0.06 ns);
-* power by group, 182.86 mW summed, equal to sign-off's figure.
+Throughput
+----------
+
+An iteration takes 700 cycles at the ports (bench, both grades; bound 780):
+4,666 ns at 150 MHz and 4,200 ns at 6.0 ns. A frame that runs to the limit of
+10 iterations holds the decoder for about 254 + 7,000 = 7,254 cycles: 48.4 us
+at 150 MHz and 43.5 us at 6.0 ns, 14.9 and 16.5 Mbit/s of information bits
+(720 a frame). A frame that converges sooner takes fewer iterations at both
+grades alike.
+
+Power is 185.2 mW for ldpc_core at the workload at 150 MHz and 205.7 mW at
+6.0 ns (typ, r28); the always-on logic adds 1.6 and 1.8 mW. The supply budget
+is 242.0 mW for ldpc_core at either grade.
 
 Open items
 ----------
 
 Nothing fails under the release bars. Still open:
+
+* ldpc_core's insertion delay L is 1.908 ns at slow, 0.008 ns over the 1.9 ns
+  that the specification holds it to (r28). The chip clocks its interface
+  flops that much later after the clk pin than the limit promises; the port
+  budgets, flat timing and the levels' balance are signed off on this L at
+  both grades.
 
 * Mutant survivors: the top's 12 and 14 rest on the proofs of ``make
   mutant-proofs`` (r20), 24 on the unit bench's bist_fault (its defect lies

@@ -5,7 +5,8 @@ Lawsonite-LDPC specification
 Lawsonite-LDPC is the burst decoder in the uplink demodulator of a regenerative
 satellite payload. It decodes a rate-1/2 quasi-cyclic LDPC code over GF(16) by
 belief propagation, with the check-node update done in the Fourier domain. It
-runs at 150 MHz in IHP SG13G2 with three check-node units (P = 3), about 108,000
+runs at 150 MHz, or at 166.7 MHz in the 6.0 ns grade of release 1.4, in IHP
+SG13G2 with three check-node units (P = 3), about 108,000
 placed cells and 17 SRAMs. The decoder and all its SRAMs sit on a switched
 supply (VDD_DEC) that the chip turns off in eclipse. A small always-on part on
 VDD keeps the register interface, the power sequencer and the output clamps
@@ -503,9 +504,13 @@ aclk    port aclk      13.332 ns, 40 ns in scan     register file
                        shift
 ======  =============  ===========================  ==================================
 
+The periods are those of the 150 MHz grade. The 6.0 ns grade runs clk at
+6.0 ns and aclk at 12.0 ns, with the same shift clock; one layout serves
+both, and the iteration takes the same cycles in each.
+
 aclk is synchronous to clk, with its rising edges on every other rising edge of
 clk. Every transfer between the two is timed as a synchronous path of one clk
-period (6.666 ns), which is the worst alignment in both directions. A clk event
+period (6.666 ns, or 6.0 ns), which is the worst alignment in both directions. A clk event
 for aclk logic is a two-cycle pulse or a level, and an aclk command to clk logic
 is a level, never a one-cycle pulse, which clk would see twice.
 
@@ -570,7 +575,9 @@ The clock gates of the next section put a gate and a level of the tree in
 front of every gated register, and the tree builder balances the ungated
 registers against them, so L rose to 1.83 ns at slow and 0.85 ns at fast in
 release 1.3. The register tree is also delayed at its root until every SRAM
-meets its lead below.
+meets its lead below. In release 1.4's layout, with three root delay
+buffers, L is 1.908 ns at slow and 0.875 ns at fast (r28), 0.008 ns over the
+limit at slow, which stays open.
 
 Inside ldpc_core each SRAM clock pin is clocked ahead of its registers, which
 adds the same to the read path's slack and covers the macros' input hold of

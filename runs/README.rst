@@ -53,6 +53,12 @@ r25    1b3f100     ldpc_core       release        +0.433   0.000    +0.105  0   
 r25    1b3f100     lawsonite_ldpc  release        +0.765   0.000    +0.098  0         0    2,004, 0.032 mm2    r25-release-1.3.2
 r26    5795cc2     ldpc_core       trial 6.0 ns   -0.070   -10.0    met     0         0    113,781, 1.85 mm2   r26-trial-6ns
 r26    5795cc2     lawsonite_ldpc  trial 6.0 ns   +0.232   0.000    met     0         0    1,977, 0.032 mm2    r26-trial-6ns
+r27    73650ca     ldpc_core       6.0 ns run 4   +0.204   0.000    +0.119  0         0    115,716, 1.87 mm2   r27-layout-6ns
+r27    73650ca     lawsonite_ldpc  6.0 ns run 4   +0.190   0.000    +0.132  0         0    2,097, 0.034 mm2    r27-layout-6ns
+r28    73650ca     ldpc_core       sign-off       +0.870   0.000    +0.119  0         0    115,716, 1.87 mm2   r28-signoff-both-grades
+r28    73650ca     block, 6.0 ns   sign-off       +0.204   0.000    +0.119  0         0    115,716, 1.87 mm2   r28-signoff-both-grades
+r28    73650ca     lawsonite_ldpc  sign-off       +0.856   0.000    +0.132  0         0    2,097, 0.034 mm2    r28-signoff-both-grades
+r28    73650ca     top, 6.0 ns     sign-off       +0.190   0.000    +0.132  0         0    2,097, 0.034 mm2    r28-signoff-both-grades
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
@@ -82,7 +88,11 @@ RELEASE=1`` from a clean checkout: both levels SIGNOFF PASS on release
 Release 1.4: r26 is the trial of the 6.0 ns grade's constraints on release
 1.3.2's RTL and flow. Its rows are the flow's figures at 6.0 ns after the
 ECO stage and the top's trim; sign-off's own reading of that layout at
-6.0 ns is in the record (block setup -0.349 ns).
+6.0 ns is in the record (block setup -0.349 ns). r27 is the layout attempt at 6.0 ns in
+four runs; its rows are sign-off's slacks at 6.0 ns of the fourth run
+(``--only slack,electrical,clocks``). r28 is the whole sign-off of that
+layout with ``--record`` at both grades, one row a level and grade; its
+setup column is at each row's grade.
 
 The rows from r07 on are sign-off's own slacks (setup at slow, hold at
 fast, func mode) of whole runs. In r07 and r08 ldpc_core is SIGNOFF PASS and
