@@ -95,3 +95,16 @@ top, clk (44)          1.014   1.504   2.402
 top, aclk (221)        1.030   1.495   2.369
 top clk against block  -0.045  -0.032  +0.042
 =====================  ======  ======  ======
+
+Pictures
+--------
+
+.. image:: r28-ldpc_core.png
+   :alt: routed ldpc_core of release 1.4
+
+.. image:: r28-lawsonite_ldpc.png
+   :alt: routed top of release 1.4, ldpc_core as its macro
+
+runs/ldpc_core.png, the README's picture, is the same as r28-ldpc_core.png
+(``make readme-image``). The top's picture was drawn by the image stage of
+r27's fourth run, whose final DEF is byte-equal to this one.
