@@ -96,6 +96,26 @@ top, aclk (221)        1.030   1.495   2.369
 top clk against block  -0.045  -0.032  +0.042
 =====================  ======  ======  ======
 
+Hand-off views
+--------------
+
+Then ``make views`` in the same clone, brought to 00e3df8 by a pull (no flow
+file changed, so nothing was rebuilt), with the recorded runs/signoff.csv
+and the views' release label 1.4 not yet committed (since in 6226613 and
+6f91825): 37 of 37 read-backs pass (READBACK PASS). The 13 added to release
+1.3.2's 24 are the 6.0 ns grade's: ten constraint files read back against
+the 6.0 ns runs, the two 6.0 ns sign-off runs and the 6.0 ns IR maps. For
+example::
+
+    PASS  lawsonite_ldpc_6ns.func.sdc at slow      func slow setup 0.1898 ns, sign-off 0.1898 ns, off by +0.0000 ns
+    PASS  ldpc_core_6ns.func.sdc at fast           func fast hold 0.1184 ns, sign-off 0.1185 ns, off by -0.0001 ns
+    PASS  ir_maps_6ns/                             4 pictures and 3 node files decoded
+
+``make views-fault`` failed every read-back on its bad input, the new one
+among them (the 150 MHz func constraints against the 6.0 ns run: off by
++0.6660 ns), and ``make signoff-summary-fault`` caught 12 of 12 planted
+faults, the grade's two among them.
+
 Pictures
 --------
 
