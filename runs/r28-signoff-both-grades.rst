@@ -96,6 +96,29 @@ top, aclk (221)        1.030   1.495   2.369
 top clk against block  -0.045  -0.032  +0.042
 =====================  ======  ======  ======
 
+Worst paths
+-----------
+
+Before (r26, the 1.3.2 flow at 6.0 ns, sign-off's slack): ldpc_core -0.349 ns
+on the BIST compare ``u_mbist.expect_2_q -> g_row[2].u_cnu.u_memory.u_high.fail_q``,
+the flow's out_ready paths at -0.070 ns; the top +0.306 ns.
+
+After (this run, sign-off's reports at slow and fast, func):
+
+.. code-block:: text
+
+   ldpc_core_6ns  setup +0.204  out_ready -> u_output_buffer.serial_q[19]     (then [38] +0.205, [106] +0.206)
+   ldpc_core_6ns  recov +0.250  rst_n -> u_output_buffer.last_q
+   ldpc_core      setup +0.870  out_ready -> u_output_buffer.serial_q[19]
+   ldpc_core      hold  +0.119  scan_in[3] -> g_row[0].u_cnu.u_inverse.u_log.level_3[35] (SCD)
+   top, 6.0 ns    setup +0.190  out_ready -> u_core/out_ready
+   top            setup +0.856  out_ready -> u_core/out_ready
+   top            hold  +0.132  scan_in[11] -> u_core/scan_in[11]
+
+out_ready into the output buffer's serializer is again the block's worst
+path, now with its 1.9 ns budget at 6.0 ns; the BIST compares and the bank
+reads into the transform no longer appear among the worst.
+
 Hand-off views
 --------------
 
