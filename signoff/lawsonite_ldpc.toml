@@ -75,6 +75,9 @@ name = "ldpc_core"
 lef = "build/ldpc_core/abstract/ldpc_core.lef"
 gds = "build/ldpc_core/final/ldpc_core.gds"
 lib = { slow = "build/ldpc_core/abstract/ldpc_core_slow.lib", typical = "build/ldpc_core/abstract/ldpc_core_typ.lib", fast = "build/ldpc_core/abstract/ldpc_core_fast.lib" }
+# The block's run at the same grade, whose bench power and verdict the top takes. Without it the top took the
+# latest of ldpc_core's runs under build/signoff, which was the 6.0 ns run in r29.
+report = "build/signoff/ldpc_core/report.json"
 
 # POWER SOURCES
 # The ten supply taps of the floorplan, each on its TopMetal2 strap (flow/lawsonite_ldpc/pdn.tcl): VDD at 1/8,
