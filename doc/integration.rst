@@ -947,7 +947,9 @@ clock gates.
 
 r28 signed the layout off whole at both grades with ``--record``, and the
 release run r29 was ``make signoff RELEASE=1`` from a clean checkout of
-6226613 with an empty build folder.
+6226613 with an empty build folder; its top run at 150 MHz was repeated on
+15020b6, which names that run's block report, and the summary then passed 58
+of 58 lines under the release bars.
 
 .. list-table:: Sign-off of release 1.4 (r28)
    :header-rows: 1
