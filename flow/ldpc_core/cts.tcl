@@ -193,16 +193,17 @@ detailed_placement
 # is held back at its leaf, one buffer at a time. Where SRAMs lead by less at
 # either corner, the register tree is delayed at its root the same way, until
 # either every SRAM meets its window or the registers' mean latency reaches
-# 2.24 ns at slow by this stage's estimate, which read 0.34 to 0.39 ns above
-# the extracted latency that the timing views publish (limit 1.9 ns) in the
-# release 1.3 layouts and 0.36 ns above it in r26's. A step past the limit is
+# 2.16 ns at slow by this stage's estimate. The estimate read 0.34 to 0.39 ns
+# above the extracted latency that the timing views publish (limit 1.9 ns) in
+# the release 1.3 layouts, 0.36 ns in r26's and 0.283 ns in release 1.4's,
+# whose limit of 2.24 ns let L reach 1.908 ns. A step past the limit is
 # taken back. At 2.2 ns r26's third root buffer (2.207 ns) was taken back,
 # which left the SRAMs 0.006 ns short at fast and the block's tree with more
 # wire in its delay than the top's, so that the levels' balance spread over
 # 0.12 ns between slow and fast against 0.095 ns with three buffers (r25).
 source flow/ldpc_core/sram_lead.tcl
 set_propagated_clock [all_clocks]
-set latency_limit 2.24
+set latency_limit 2.16
 set lead_margin 0.05
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "is_register_clock"]
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
