@@ -72,7 +72,7 @@ export CORE_GDS      := $(BUILD)/ldpc_core/final/ldpc_core.gds
 # Scripts that each stage sources besides its own
 FLOORPLAN_SCRIPTS := flow/common/lef.tcl flow/common/libraries.tcl flow/common/tracks.tcl flow/common/keepout.tcl \
                      flow/common/pins.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS     := flow/common/libraries.tcl flow/common/slew_limit.tcl flow/common/port_buffers.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
+PLACE_SCRIPTS     := flow/common/libraries.tcl flow/common/spares.tcl flow/common/slew_limit.tcl flow/common/port_buffers.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl \
                      flow/common/density_report.tcl flow/common/summary.tcl
 CTS_SCRIPTS       := flow/common/libraries.tcl flow/common/slew_limit.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl \
                      flow/common/clock_delay.tcl \
@@ -365,3 +365,4 @@ include mk/sram_model.mk
 include mk/formal.mk
 include tools/equiv.mk
 include mk/signoff.mk
+include mk/base.mk

@@ -430,3 +430,157 @@ and ``make flat-timing`` and ``make clock-balance`` with ``CHECK_GRADE=6ns``
 as well, DR-13 by ``make sram-timing`` at both grades against the lead
 windows of the 6.0 ns grade (flow/ldpc_core/sram_lead.tcl), each in r28
 and in the release run r29.
+
+Release 1.5 spare cells and release 1.5.1 ECO
+---------------------------------------------
+
+The spare-cell plan and the ECO plan (doc/specification.rst, spare cells, and
+doc/eco.rst, release 1.5.1) were reviewed before the layout was built by a
+reviewer with no part in them, who had only the requirements, the
+specification and the plans. The rows are the findings, with the fix taken
+into the plans and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - SR-1
+     - The plan reset IRQ_ENABLE[5] on rst_n. The interface keeps every
+       register over rst_n alone and clears it on aresetn, so a write of 0x20
+       followed by rst_n would read 0x00.
+     - high
+     - Bit 5 is reset as bits 0 to 4 are: the register file's load of
+       IRQ_ENABLE also fires in the aligned reset of aresetn and loads
+       w_data_q[5] ANDed with srst_n. Its RESET_B is held high.
+     - the bench's IRQ tests (rst_n alone, aresetn, power-down) on the RTL
+       and on the ECO's netlist in gatesim, and the equivalence check of
+       release 1.5.1
+   * - SR-2
+     - The ECO and its frozen check start from a base rebuilt by make base. A
+       rebuild that differs from the signed-off release 1.5 (another tool
+       version, a nondeterministic step) would pass every check while the
+       metal fits a base that was never built.
+     - high
+     - The cells of each level's final DEF (name, master, place, orientation)
+       are hashed at release 1.5 and the hash is kept with the release 1.5
+       commit in mk/base.mk. make base fails when the rebuild differs.
+     - make base and its negative control, and the KLayout comparison of the
+       release 1.5 and 1.5.1 GDS, which must show no base layer changed
+   * - SR-3
+     - Unclocked spare flops with RESET_B high are unknown for the whole of a
+       four-state simulation, so the top's always-on spares would break the
+       decoder-off check and gatesim's starts.
+     - high
+     - The spare flops' RESET_B is tied low with their other inputs, so they
+       hold 0. An ECO ties a used flop's RESET_B again.
+     - gatesim of release 1.5 (both levels), make decoder-off
+   * - SR-4
+     - The plan gave ldpc_core about 301,000 um2 of standard cells. Its
+       function cells take about 1,865,000 um2, so the 2% bound is about
+       37,300 um2, and the plan did not show the area goal of 1,934,000 um2
+       still held.
+     - medium
+     - The bound is taken from the measured function-cell area, and check-
+       floorplan and check-layout report each level's spare count, area and
+       share against it. The sign-off goal on ldpc_core's cell area stands.
+     - make check-layout (spares rule) and its negative control make check-
+       spares-fault, sign-off goals
+   * - SR-5
+     - The top's clusters left almost nothing over for change b built from
+       fresh decodes (both flops, both NOR4, both A21O, and ANDs and ORs
+       mapped) and nothing for hold repair.
+     - medium
+     - The ECO reuses the register file's existing write strobe, IRQ_ENABLE
+       load and read decodes, found by query and checked on bit 4. The top's
+       cluster gains an OR2, a second delay cell and an antenna diode (1.75%
+       of the top's cells). The ECO stage lists the spares it took.
+     - the metal ECO stage's report, sign-off hold at the top
+   * - SR-6
+     - Distances were straight lines, while wires run on the grid and no
+       signal crosses a strip. Tier bands' east ends and the output buffer
+       were up to 700 um of routing from a cluster.
+     - medium
+     - Every band has a cluster every 380 um along its centre line from its
+       check-node control to its east end, and the west region nine, so no
+       cell of a band is more than about 340 um of routing from a cluster: 30
+       clusters in ldpc_core.
+     - the cluster sites in the floorplan, the distances that the ECO stage
+       prints for each spare it takes; no script bounds the worst distance of
+       every cell
+   * - SR-7
+     - The 0.5 ns allowance assumed slack that the touched paths may lack.
+       cfg_iter_limit into limit_q leaves about 0.4 ns inside the port budget
+       at 6.0 ns.
+     - medium
+     - The ECO stage reports the worst setup and hold through every new cell,
+       and must meet the sign-off margins there. Change a uses one A21O
+       behind a NOR2 or an inverter on each raised bit, since a first trial
+       with a NOR4 ahead of an OR read -0.365 ns.
+     - the ECO stage's report, sign-off slack and electrical at both grades
+   * - SR-8
+     - IRQ_STATUS[5]'s set term might differ from UNCORRECTED's count event
+       across a reset release or at saturation.
+     - medium
+     - No change. Both are taken from frame_q and converged_q in the same
+       branch of the aligned reset, and bit 5 must keep setting when
+       UNCORRECTED saturates, so set is frame_q and not converged_q.
+     - the equivalence check of the ECO's netlist against the changed RTL,
+       the bench's IRQ tests
+   * - SR-9
+     - Used spares keep their ``spare_`` names, so the new flops have no RTL
+       names to match in the equivalence check.
+     - medium
+     - No map is written: sign-off's equivalence matches renamed registers by
+       function.
+     - the equivalence check of both levels in release 1.5.1
+   * - SR-10
+     - The scan join of the new flops was not specified: scan enable, the
+       scan-in order and the shift hold of the new head.
+     - medium
+     - Chain 17 takes the two flops at its head: scan_in[17] reaches
+       IRQ_STATUS[5]'s SCD, its Q IRQ_ENABLE[5]'s, and that Q the old head's.
+       Both SCE pins take a copy of the old head's scan-enable net with room
+       for two loads.
+     - make check-layout (chain 17 traced, 2 flops longer), make scan-shift
+       on the ECO's netlist, sign-off hold in scan_shift
+   * - SR-11
+     - The new flops' clock leaf was not fixed. A leaf on the wrong node of
+       the always-on tree clocks them up to L early, and a new leaf below an
+       inverting leaf would clock them on the falling edge.
+     - medium
+     - They take an existing aclk leaf of the register file with room for
+       both, the leaf of IRQ_STATUS[4]: no new clock cell.
+     - sign-off clocks and hold, make clock-balance
+   * - SR-12
+     - Moving every load of cfg[1] after the NOR4 reads it would move the
+       NOR4's own input and close a loop.
+     - medium
+     - The loads are listed before any spare is joined, and only they move.
+     - sign-off structure (loops) and equivalence of ldpc_core
+   * - SR-13
+     - The specification and the interface still described revision 1, a zero
+       limit of 1 and five interrupt bits.
+     - medium
+     - Both documents state the changes, their resets and the first access
+       after each reset with the RTL change.
+     - the bench written from them, on the RTL and the ECO's netlists
+   * - SR-14
+     - Decoding word 0 from ar_addr_q[9:0] is wrong if that register holds
+       byte addresses.
+     - low
+     - No change: ar_addr_q takes s_axi_araddr[11:2], the word address, so
+       word 0 is ar_addr_q = 0. Stated in doc/eco.rst.
+     - the bench's reads of CAPABILITY and its aliases
+   * - SR-15
+     - No diode can be added after the base, the router may reroute
+       neighbours, and no bound on nets_rerouted was given.
+     - medium
+     - Each cluster holds an sg13g2_antennanp. The ECO sign-off bounds
+       nets_rerouted by a goal derived from the nets that each change
+       touches.
+     - sign-off antenna and goals of release 1.5.1

@@ -791,6 +791,107 @@ tier  product strip y     bank strip y        strips x
   signal crosses a strip north-south. Signals between tiers pass the strip ends.
   Metal5 over the strips carries the macro grid straps.
 
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells in their base layers, so that a
+functional fix after tapeout can be made in the metal and via layers alone.
+Every spare is named with the prefix ``spare_`` (``spare_cNN_KIND_I`` for
+cell I of cluster NN), so that queries, the layout checks and sign-off's
+frozen check find them.
+
+We took the kinds from the fixes that a block like this takes after tapeout.
+Release 1.2's ECO added a 16-bit register to the register file: 16 scan flops
+with reset, XOR and AND gates for the increment, A21O and NAND or NOR gates for
+the read path and address decode, a MUX2 for the reset selection, a clock
+inverter and clock buffers for a new leaf, and tie cells. A fix in ldpc_core's
+sequencer or status logic needs a few flops of state, a compare or decode and
+the gates that join it to existing nets. A metal-only ECO also closes its own
+timing with what is there, so each cluster holds buffers of two drives, an
+inverter, a hold delay cell, a clock cell of the kind that drives its level's
+tree leaves and an antenna diode for a long new route.
+
+=====================  ====================  ====================
+cell                   ldpc_core cluster     top cluster
+=====================  ====================  ====================
+sg13g2_sdfrbpq_1       2                     1
+sg13g2_xor2_1          1
+sg13g2_and2_1          2                     2
+sg13g2_and3_1                                1
+sg13g2_and4_1                                1
+sg13g2_or2_1           1                     2
+sg13g2_a21o_1          1                     1
+sg13g2_mux2_1          1                     1
+sg13g2_nand2_1         2                     1
+sg13g2_nor2_1          2                     2
+sg13g2_nor4_1          1                     1
+sg13g2_inv_1           1                     2
+sg13g2_inv_2           1 (clock leaf)
+sg13g2_buf_2           1                     1 (also clock leaf)
+sg13g2_buf_4           1
+sg13g2_dlygate4sd3_1   1                     2
+sg13g2_antennanp       1                     1
+sg13g2_tielo           6                     6
+sg13g2_tiehi           1                     1
+cells                  26                    27
+=====================  ====================  ====================
+
+The top's cluster trades the XOR, the larger buffer and the second flop for
+AND3, AND4, a second OR2, inverter and delay cell, since the top's fixes are
+register-file fixes, whose address decodes take wide gates, and its
+always-on strip is short of room. Each level's clusters are alike. The counts
+follow from the spacing below and, at the top, from the 2% bound. The top has
+about 34,200 um2 of function cells, so two clusters (52 cells, 599 um2, 1.75%)
+are all that fit. ldpc_core has about 1,865,000 um2, so its bound of
+37,300 um2 is far above what the spacing asks: its 30 clusters take 780 cells
+and 10,451 um2 (0.56%), and its cell area stays under its goal of
+1,934,000 um2. The figures are check-layout's on the release 1.5 layout. The top's two clusters hold 2 flops and
+32 logic gates. That serves a fix of one or two register bits with their
+write decode, read path and interrupt, where the fix reuses the existing
+decodes, and not one of release 1.2's size.
+
+A cluster fills two abutting rows eastward from its origin, around fixed cells
+and blockages. Every input is on the cluster's own tie-low cells, at most
+eight loads a tie as the cells' fanout limit of 8 allows, and every output is
+open. The flops' RESET_B is tied low like the rest, so their outputs are 0 in
+four-state simulation rather than unknown. The tie-high has no load; an ECO
+takes it for an input that its mapping holds high. The cells are placed and
+fixed before global placement, so the design places around them, and the
+flops are not clocked, so the scan chains leave them out until an ECO joins
+them. Each cluster sits in its own level's domain (VDD_DEC in ldpc_core,
+VDD in the top's always-on strip).
+
+Spacing
+~~~~~~~
+
+A fix through a spare adds the wire to the cluster and back. At the slow
+corner a drive-1 gate costs about 0.72 ps/um of wire (its drive resistance of
+about 6 kOhm on 0.173 fF/um), and with its own gate delay in the path it
+leaves the slew limit of 1.0 ns at about 350 um. We allow an ECO path 0.5 ns
+of such wire at 6.0 ns, since its gates take about as much again and the
+grade keeps 0.10 ns of setup margin. With both legs at drive 1 that is 350 um
+of routed length from the cell to its cluster (1.44 ps/um for the two legs).
+Longer legs take the cluster's buf_4 (about 0.2 ps/um).
+
+Distances are routed lengths: no signal crosses a strip north-south, so a
+cluster serves its own band, and within a band the routed length is the
+Manhattan distance.
+
+* ldpc_core's tier bands have clusters every 380 um on their centre lines
+  (y = 281, 892 and 1503), from x = 760 (680 in tier 1) at each check-node
+  control to x = 2700 at the east end (2500, y = 1420, in tier 2, clear of
+  the keep-out). No cell of a band is more than about 190 um east or west and
+  150 um north or south of a cluster.
+* The west region (x below 640, y above the input macros) has nine
+  clusters, at x = 160 and 480 and y = 450, 780, 1110 and 1440, and one at
+  (220, 1720) beside tier 2's bank strip.
+* Three clusters stand at the sequencer and the register-file ports (the
+  south edge at x = 611 to 630), at (500, 156), (600, 196) and (660, 170),
+  in the gap between the input macros and at the west end of tier 0's band.
+* The top's two stand in the always-on strip at (1060, 22), inside the
+  register file's span (x = 805 to 1348), and at (1380, 22), between it and
+  the power sequencer (x = 1433 to 1560).
+
 Budgets
 =======
 

@@ -9,6 +9,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Delay cells wait for hold repair behind the clock tree
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 
+# SPARE CELLS
+# Two clusters in the always-on strip, beside the register file and between it
+# and the power sequencer (doc/specification.rst, spare cells)
+set spare_cluster {
+    sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_nor4_1 sg13g2_and4_1 sg13g2_and3_1
+    sg13g2_tielo sg13g2_and2_1 sg13g2_and2_1 sg13g2_nand2_1 sg13g2_tielo sg13g2_nor2_1 sg13g2_nor2_1
+    sg13g2_or2_1 sg13g2_or2_1 sg13g2_a21o_1 sg13g2_tielo sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_1
+    sg13g2_tielo sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+}
+set spare_sites {{1060 22} {1380 22}}
+source flow/common/spares.tcl
+
 # GLOBAL PLACEMENT
 set place_density 0.60
 global_placement -timing_driven -density $place_density -random_seed 1

@@ -20,6 +20,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_placement_padding -instances $shuffle_cells -left 1 -right 1
 
+# SPARE CELLS
+# 30 clusters for metal-only fixes (doc/specification.rst, spare cells): three
+# at the sequencer and the register-file ports, six along each tier's band
+# from its check-node control eastward, and nine in the west region
+set spare_cluster {
+    sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_xor2_1 sg13g2_and2_1
+    sg13g2_and2_1 sg13g2_or2_1 sg13g2_tielo sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1
+    sg13g2_tielo sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g2_inv_1 sg13g2_tielo sg13g2_inv_2
+    sg13g2_buf_2 sg13g2_buf_4 sg13g2_tielo sg13g2_dlygate4sd3_1 sg13g2_antennanp
+}
+set spare_sites {
+    {500 156} {600 196} {660 170}
+    {760 300} {1140 281} {1520 281} {1900 281} {2280 281} {2700 281}
+    {680 900} {1140 892} {1520 892} {1900 892} {2280 892} {2700 892}
+    {760 1470} {1140 1503} {1520 1503} {1900 1503} {2280 1503} {2500 1420}
+    {160 450} {480 450} {160 780} {480 780} {160 1110} {480 1110} {160 1440} {480 1440} {220 1720}
+}
+source flow/common/spares.tcl
+
 # GLOBAL PLACEMENT
 # The first pass gives the flops places to stitch the chains by. While the
 # unit regions stand, the placer adds no buffers, since every region is spoken
