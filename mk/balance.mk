@@ -26,8 +26,26 @@ define balance_run
 	exit $$status
 endef
 
-.PHONY: clock-balance clock-balance-fault
-clock-balance:
+# INSERTION DELAY
+# ldpc_core's L, the registers' mean latency at slow in its timing view, is
+# held to 1.9 ns (DR-8). The fault run reads a copy raised to 1.95 ns.
+INSERTION_LIMIT ?= 1.9
+
+.PHONY: clock-balance clock-balance-fault insertion-limit insertion-limit-fault
+insertion-limit: $(BUILD)/ldpc_core/abstract/done
+	@python3 scripts/insertion_limit.py --insertion $(CORE_INSERTION_SLOW) --limit $(INSERTION_LIMIT)
+
+insertion-limit-fault: $(BUILD)/ldpc_core/abstract/done
+	@mkdir -p $(CHECKS_SCRATCH)/insertion_fault
+	@sed -E 's/^(clk slow mean) [0-9.]+/\1 1.9500/' $(CORE_INSERTION_SLOW) > $(CHECKS_SCRATCH)/insertion_fault/ldpc_core_slow.insertion
+	@if python3 scripts/insertion_limit.py --insertion $(CHECKS_SCRATCH)/insertion_fault/ldpc_core_slow.insertion \
+	    --limit $(INSERTION_LIMIT); then \
+	  echo "an insertion delay of 1.95 ns was not caught"; exit 1; \
+	else \
+	  echo "insertion-limit failed on 1.95 ns, as it must"; \
+	fi
+
+clock-balance: insertion-limit
 	$(call balance_run,$(CHECKS)/clock_balance$(CHECK_GRADE_SUFFIX),)
 
 clock-balance-fault:

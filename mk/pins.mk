@@ -36,3 +36,27 @@ check-pins-fault: finish-lawsonite_ldpc $(BUILD)/lawsonite_ldpc/abstract/done
 	  fi; \
 	done; \
 	exit $$status
+
+# SPARE CELLS
+# Two faults on scratch copies of the top's DEF: a spare placed but not fixed,
+# and a spare cluster's tie-low swapped for a buffer. Each must fail the
+# spare-cell rule of check-layout.
+SPARE_SCRATCH ?= $(CHECKS_SCRATCH)/spares_fault
+
+.PHONY: check-spares-fault
+check-spares-fault: finish-ldpc_core finish-lawsonite_ldpc
+	@rm -rf $(SPARE_SCRATCH); mkdir -p $(SPARE_SCRATCH)
+	@python3 tests/spares/plant_fault.py --def $(BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def --out $(SPARE_SCRATCH)
+	@status=0; \
+	for fault in unfixed untied; do \
+	  python3 scripts/check_floorplan.py --core-def $(BUILD)/ldpc_core/final/ldpc_core.def \
+	    --top-def $(SPARE_SCRATCH)/$$fault.def \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS) $(CORE_LEF),--lef $(lef)) \
+	    > $(SPARE_SCRATCH)/$$fault.log 2>&1; \
+	  if grep -q "^FAIL lawsonite_ldpc  spares" $(SPARE_SCRATCH)/$$fault.log; then \
+	    echo "PASS fault $$fault caught: $$(grep '^FAIL lawsonite_ldpc  spares' $(SPARE_SCRATCH)/$$fault.log | sed 's/.*used: //')"; \
+	  else \
+	    echo "FAIL fault $$fault was not caught by the spare-cell rule"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

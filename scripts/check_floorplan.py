@@ -35,6 +35,9 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 CHAIN_END_BARRED = [re.compile(r"\.meta_q"), re.compile(r"\.release_q\[0\]")]
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = 0.02
+TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 
 
 # LEF
@@ -95,6 +98,7 @@ class Layout:
         self.die = None
         self.rows = []
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.blockages = []
         self.net_pins = defaultdict(list)
@@ -146,6 +150,7 @@ class Layout:
             if not placed:
                 self.components[words[1]] = (words[2], None, None, None)
                 continue
+            self.status[words[1]] = placed.group(1)
             self.components[words[1]] = (words[2], int(placed.group(2)) / self.units,
                                          int(placed.group(3)) / self.units, placed.group(4))
 
@@ -507,8 +512,14 @@ def clock_root(layout, library, instance):
     return None
 
 
+def unused_spare(layout, name):
+    return name.startswith(SPARE_PREFIX) and (name, "Q") not in layout.pin_nets
+
+
 def check_scan(report, level, layout, library, chains):
-    flops = {name for name, (master, _, _, _) in layout.components.items() if SCAN_FLOP.match(master)}
+    # Spare flops join a chain when an ECO uses them
+    flops = {name for name, (master, _, _, _) in layout.components.items()
+             if SCAN_FLOP.match(master) and not unused_spare(layout, name)}
     seen = set()
     misses = []
     lengths = []
@@ -604,6 +615,55 @@ def check_block_chains(report, top, library, block_instance):
                   "chains 0 to 15 enter %s" % block_instance + (", first: %s" % misses[0] if misses else ""))
 
 
+# SPARE CELLS
+def check_spares(report, level, layout, library, block_box=None):
+    spares = {name for name in layout.components if name.startswith(SPARE_PREFIX)}
+    if not spares:
+        report.result(level, "spares", False, "no cell named %s*" % SPARE_PREFIX)
+        return
+    function_area = 0.0
+    spare_area = 0.0
+    for name, (master, x, y, orient) in layout.components.items():
+        if master in library.spacers or library.klass.get(master) == "BLOCK" or master not in library.size:
+            continue
+        width, height = library.size[master]
+        if name in spares:
+            spare_area += width * height
+        else:
+            function_area += width * height
+    clusters = {name.split("_")[1] for name in spares}
+    faults = []
+    used = 0
+    for name in sorted(spares):
+        master = layout.components[name][0]
+        if layout.status.get(name) != "FIXED":
+            faults.append("%s not fixed" % name)
+        if block_box is not None:
+            box = layout.box_of(library, name)
+            if box is None or overlaps(box, block_box):
+                faults.append("%s not in the always-on rows" % name)
+        outputs = [pin for pin, direction in library.directions.get(master, {}).items() if direction == "OUTPUT"]
+        inputs = [pin for pin, direction in library.directions.get(master, {}).items() if direction == "INPUT"]
+        if master in TIE_CELLS:
+            continue
+        if any((name, pin) in layout.pin_nets for pin in outputs):
+            used += 1
+            continue
+        for pin in inputs:
+            net = layout.pin_nets.get((name, pin))
+            driver = driver_of(layout, library, net) if net else None
+            if driver is None or not driver[0].startswith(SPARE_PREFIX) or \
+                    layout.components[driver[0]][0] not in TIE_CELLS:
+                faults.append("%s/%s not on a spare tie cell" % (name, pin))
+    share = spare_area / function_area if function_area else 1.0
+    if share > SPARE_SHARE:
+        faults.append("%.2f%% of the standard-cell area" % (100 * share))
+    report.result(level, "spares", not faults,
+                  "%d cells in %d clusters, %.1f um2, %.2f%% of %.0f um2 of function cells (at most %.0f%%), "
+                  "%d used%s" % (len(spares), len(clusters), spare_area, 100 * share, function_area,
+                                100 * SPARE_SHARE, used, ": " + ", ".join(faults[:4]) if faults else ""))
+
+
 def fmt_box(box):
     return "(%.1f %.1f)-(%.1f %.1f)" % box
 
@@ -648,6 +708,8 @@ def main():
     check_macros(report, "ldpc_core", core, library)
     check_layers(report, "ldpc_core", core, core_settings)
     check_layers(report, "lawsonite_ldpc", top, top_settings)
+    check_spares(report, "ldpc_core", core, library)
+    check_spares(report, "lawsonite_ldpc", top, library, block_box)
     check_scan(report, "ldpc_core", core, library, CORE_CHAINS)
     check_scan(report, "lawsonite_ldpc", top, library, TOP_CHAINS)
     if block[0]:

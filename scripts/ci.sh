@@ -122,6 +122,7 @@ step flow make all THREADS=8
 step check_floorplan make check-floorplan
 step check_layout make check-layout
 step check_pins_fault make check-pins-fault
+step check_spares_fault make check-spares-fault
 open_step route_summary route_summary python3 scripts/check_route.py build/ldpc_core/eco/summary.rpt build/lawsonite_ldpc/trim/summary.rpt
 step equiv make equiv
 step equiv_fault make equiv-fault-lawsonite_ldpc
@@ -134,6 +135,7 @@ open_step flat_timing flat_timing make flat-timing
 open_step flat_timing_6ns flat_timing_6ns make flat-timing CHECK_GRADE=6ns
 step clock_balance make clock-balance
 step clock_balance_6ns make clock-balance CHECK_GRADE=6ns
+step insertion_limit_fault make insertion-limit-fault
 
 # CONSTRAINTS ON THE PLACED LEVELS
 step early_core signoff_step signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.def -j "$JOBS" --out build/signoff/ci_core_early

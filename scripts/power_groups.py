@@ -19,7 +19,8 @@ ZERO_POWER_CELL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 POWER_GROUPS = ["flops, no enable", "flops, with enable", "clock-tree cells", "SRAMs", "combinational cells",
-                "buffers", "inverters", "delay cells", "tie cells", "other (fill, decap, antenna)"]
+                "buffers", "inverters", "delay cells", "tie cells", "spare cells", "other (fill, decap, antenna)"]
+SPARE_NAME = re.compile(r"^spare_c\d+_")
 
 
 class Failure(Exception):
@@ -100,6 +101,8 @@ def register_enable(name):
 
 
 def power_group(name, cell):
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if FLOP_CELL.match(cell):
         return POWER_GROUPS[1] if register_enable(name) else POWER_GROUPS[0]
     if CLOCK_TREE_NAME.match(name) or CLOCK_GATE_CELL.match(cell):
@@ -219,6 +222,8 @@ def read_components(path):
 # UNITS
 def unit_of(name, cell, added, kind):
     sram = cell.startswith("RM_")
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if "." not in name:
         return f"flow: {kind}" if added else "ldpc_core top level"
     match = re.match(r"g_row\[(\d+)\]\.(.*)", name)
@@ -268,7 +273,7 @@ def unit_order(rows, lanes):
         order += [f"VN lane {lane}", f"VN lane {lane} address"]
     order += ["VN shuffle", "VN syndrome", "VN decisions", "VN channel reader", "VN other",
               "input buffer logic", "input buffer SRAMs", "output buffer", "sequencer", "mbist",
-              "ldpc_core top level"]
+              "ldpc_core top level", "spare cells"]
     return order
 
 
@@ -457,7 +462,7 @@ def register_section(power, nets):
     registers = defaultdict(lambda: [0, 0, 0.0, 0.0])
     group_of = {}
     for name, row in power.items():
-        if not FLOP_CELL.match(row[0]):
+        if not FLOP_CELL.match(row[0]) or SPARE_NAME.match(name):
             continue
         group = name.rsplit(".", 1)[0] if "." in name else "ldpc_core"
         group_of[name] = group
@@ -549,6 +554,8 @@ def added_section(power, synthesized, added, kinds, sizes, nets):
             family = "sram_tie_*"
         elif name.startswith("region_buffer"):
             family = "region_buffer*_*"
+        elif SPARE_NAME.match(name):
+            family = "spare_c*_*"
         elif "." in name:
             family = "named after a flop"
         else:

@@ -365,8 +365,14 @@ def clock_balance(log):
                        log, re.M)
     if sorted(corner for corner, _, _, _ in lines) != ["fast", "slow", "typ"]:
         return None, "no balance line of each corner in the log"
+    insertion = re.findall(r"^(PASS|FAIL) insertion delay L of ldpc_core (\d+\.\d+) ns at slow \(at most ([\d.]+) ns\)$",
+                           log, re.M)
+    if len(insertion) != 1:
+        return None, "no line of ldpc_core's insertion delay in the log"
     figure = ", ".join(f"{corner} {skew} ns" for corner, skew, _, _ in lines)
-    return all(verdict == "pass" for _, _, _, verdict in lines), f"top clk against block {figure} (bound {lines[0][2]} ns)"
+    passed = all(verdict == "pass" for _, _, _, verdict in lines) and insertion[0][0] == "PASS"
+    return passed, (f"top clk against block {figure} (bound {lines[0][2]} ns), "
+                    f"L {insertion[0][1]} ns at slow (at most {insertion[0][2]} ns)")
 
 
 def power_groups(log):
