@@ -52,8 +52,9 @@ expect_fail = test $$? -ne 0 && ! grep -q '^CHECK PASS' $(1) && grep -q '$(2)' $
 netlist-checks: scan-shift decoder-off bist-netlist flat-timing
 
 # SCAN SHIFT
-# Each level's scan flops must all be on its chains. The negative control cuts
-# the first scan connection of a copy of ldpc_core's netlist.
+# Each level's scan flops must all be on its chains, spare flops that no ECO
+# uses aside. The negative control cuts the first scan connection of a copy of
+# ldpc_core's netlist.
 scan-shift:
 	@$(call require,$(NETLIST_ldpc_core),ldpc_core netlist)
 	@$(call require,$(NETLIST_lawsonite_ldpc),top netlist)
@@ -66,9 +67,11 @@ scan-shift:
 	@for level in ldpc_core lawsonite_ldpc; do \
 	  case $$level in ldpc_core) netlist=$(NETLIST_ldpc_core); report=$(SCAN_REPORT_ldpc_core);; \
 	    *) netlist=$(NETLIST_lawsonite_ldpc); report=$(SCAN_REPORT_lawsonite_ldpc);; esac; \
-	  flops=$$(grep -c '^ *sg13g2_sdf' $$netlist); \
+	  flops=$$(awk '/^ *sg13g2_sdf/ { cell = 1; text = "" } cell { text = text $$0 } \
+	    cell && /\);/ { if (!(text ~ /spare_c[0-9]+_/ && text !~ /\.Q\(/)) n++; cell = 0 } END { print n + 0 }' $$netlist); \
+	  spares=$$(grep -c '^ *sg13g2_sdf[a-z0-9_]* spare_c' $$netlist); \
 	  chained=$$(awk 'FNR > 1 && NF >= 3 { n += $$3 } END { print n + 0 }' $$report); \
-	  echo "$$level: $$flops scan flops, $$chained on chains"; \
+	  echo "$$level: $$flops scan flops, $$chained on chains, unused spare flops left out of $$spares"; \
 	  test "$$flops" -eq "$$chained" || exit 1; \
 	done
 	@$(call sim_run,$(call netlist_sources,$(NETLIST_ldpc_core),$(NETLIST_lawsonite_ldpc)) tests/netlist/scan_shift_tb.sv,\
