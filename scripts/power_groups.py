@@ -21,6 +21,7 @@ CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp_\d+$")
 POWER_GROUPS = ["flops, no enable", "flops, with enable", "clock-tree cells", "SRAMs", "combinational cells",
                 "buffers", "inverters", "delay cells", "tie cells", "spare cells", "other (fill, decap, antenna)"]
 SPARE_NAME = re.compile(r"^spare_c\d+_")
+DIODE_NEGATIVE_W = 1e-9
 
 
 class Failure(Exception):
@@ -79,7 +80,9 @@ def read_power(path):
                 values = [float(value) for value in fields[2:]]
             except ValueError:
                 raise Failure(f"{path} line {number}: a power that is not a number: {line.strip()}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # The kit's antenna diode carries a negative internal power of a few pW
+            least = -DIODE_NEGATIVE_W if fields[1] == "sg13g2_antennanp" else 0.0
+            if not all(math.isfinite(value) and value >= least for value in values):
                 raise Failure(f"{path} line {number}: a power that is negative or not finite: {line.strip()}")
             internal, switching, leakage, total = values
             if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-12:
@@ -654,8 +657,10 @@ def report(arguments):
         if cell not in sizes:
             raise Failure(f"cell {cell} has no SIZE in the LEF files")
     unfilled = {name for name, row in power.items() if not ZERO_POWER_CELL.match(row[0])}
-    if unfilled != set(cells):
-        example = sorted(unfilled - set(cells))[:3] + sorted(set(cells) - unfilled)[:3]
+    # Antenna diodes are in the netlist, fillers and decaps are not
+    listed = {name for name, cell in cells.items() if not ZERO_POWER_CELL.match(cell)}
+    if unfilled != listed:
+        example = sorted(unfilled - listed)[:3] + sorted(listed - unfilled)[:3]
         raise Failure(f"the power table and the routed netlist list different cells (for example {example})")
     if set(components) != set(power):
         example = sorted(set(power) ^ set(components))[:3]
