@@ -60,6 +60,10 @@ r28    73650ca     block, 6.0 ns   sign-off       +0.204   0.000    +0.119  0   
 r28    73650ca     lawsonite_ldpc  sign-off       +0.856   0.000    +0.132  0         0    2,097, 0.034 mm2    r28-signoff-both-grades
 r28    73650ca     top, 6.0 ns     sign-off       +0.190   0.000    +0.132  0         0    2,097, 0.034 mm2    r28-signoff-both-grades
 r29    15020b6     all four runs   release        as r28   0.000    as r28  0         0    as r28              r29-release-1.4
+r30    0f12c7a     ldpc_core       sign-off       +0.686   0.000    +0.088  0         0    116,354, 1.88 mm2   r30-spares-signoff
+r30    0f12c7a     block, 6.0 ns   sign-off       +0.021   0.000    +0.088  0         0    116,354, 1.88 mm2   r30-spares-signoff
+r30    0f12c7a     lawsonite_ldpc  sign-off       +0.867   0.000    +0.149  0         0    2,133, 0.035 mm2    r30-spares-signoff
+r30    0f12c7a     top, 6.0 ns     sign-off       +0.201   0.000    +0.149  0         0    2,133, 0.035 mm2    r30-spares-signoff
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
