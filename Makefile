@@ -289,7 +289,7 @@ trim-lawsonite_ldpc: $(BUILD)/lawsonite_ldpc/trim/done
 # BLOCK VIEWS
 # The abstract and one timing view a corner, each corner in a session of its
 # own, so that each view holds its own corner's delays
-$(BUILD)/ldpc_core/abstract.sum: $(BUILD)/ldpc_core/eco/done FORCE
+$(BUILD)/ldpc_core/abstract.sum: $(BUILD)/ldpc_core/$(ROUTED_STAGE_ldpc_core)/done FORCE
 	$(call content_stamp,$@,$(ROUTED_DB_ldpc_core) $(sort $(SDC_FILES_ldpc_core)) $(VIEW_SCRIPTS) $(TOOL_FILES))
 
 $(BUILD)/ldpc_core/abstract/done: $(BUILD)/ldpc_core/abstract.sum
@@ -365,4 +365,4 @@ include mk/sram_model.mk
 include mk/formal.mk
 include tools/equiv.mk
 include mk/signoff.mk
-include mk/base.mk
+include mk/eco.mk

@@ -227,11 +227,11 @@ endif
 # proportion to the power (0.21% at 1.25 times peak and 0.91% at 12.5 times on
 # the r08 layout), so ten times the power no longer fails it against the top's
 # share of 1.5%.
-IR_SIGNOFF_ldpc_core      ?= $(BUILD)/signoff/ldpc_core$(CHECK_GRADE_SUFFIX)
-IR_SIGNOFF_lawsonite_ldpc ?= $(BUILD)/signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX)
+IR_SIGNOFF_ldpc_core      ?= build/signoff/ldpc_core$(CHECK_GRADE_SUFFIX)$(SIGNOFF_SUFFIX)
+IR_SIGNOFF_lawsonite_ldpc ?= build/signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX)$(SIGNOFF_SUFFIX)
 IR_CURRENT_VDD_DEC        ?= $(IR_SIGNOFF_ldpc_core)/ir/VDD_DEC.current.csv
 IR_CURRENT_VSS            ?= $(IR_SIGNOFF_ldpc_core)/ir/VSS.current.csv
-IR_TOP_CONFIG             ?= signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX).toml
+IR_TOP_CONFIG             ?= signoff/lawsonite_ldpc$(CHECK_GRADE_SUFFIX)$(SIGNOFF_SUFFIX).toml
 IR_ARGS = --power-core $(IR_SIGNOFF_ldpc_core)/power/instances.tsv \
           --power-top $(IR_SIGNOFF_lawsonite_ldpc)/power/instances.tsv \
           --report-top $(IR_SIGNOFF_lawsonite_ldpc)/report.json \

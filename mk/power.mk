@@ -4,7 +4,7 @@
 # given in POWER_SIGNOFF. The report must agree with the folder's report.json,
 # or the script fails.
 BUILD         ?= build
-POWER_SIGNOFF ?= $(BUILD)/signoff/ldpc_core$(CHECK_GRADE_SUFFIX)
+POWER_SIGNOFF ?= build/signoff/ldpc_core$(CHECK_GRADE_SUFFIX)$(SIGNOFF_SUFFIX)
 POWER_SYNTH   ?= $(BUILD)/ldpc_core/synth/ldpc_core.v
 POWER_CHECKS  := $(BUILD)/checks/power_groups$(CHECK_GRADE_SUFFIX)
 POWER_FAULT   := $(BUILD)/checks/power_groups_fault

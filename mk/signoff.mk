@@ -4,9 +4,12 @@
 # grade, since it reads that run's report and power (the report key of its
 # ldpc_core macro, or the block's default folder at 150 MHz).
 SIGNOFF_JOBS    ?= 12
-SIGNOFF_RUNS    ?= $(BUILD)/signoff
-SIGNOFF_STEPS   ?= $(BUILD)/signoff/steps
-SIGNOFF_SUMMARY ?= $(BUILD)/signoff/summary.txt
+# The sign-off command writes under build/signoff whatever the build folder.
+# SIGNOFF_SUFFIX _eco picks release 1.5.1's ECO configurations (mk/eco.mk).
+SIGNOFF_SUFFIX  ?=
+SIGNOFF_RUNS    ?= build/signoff
+SIGNOFF_STEPS   ?= build/signoff/steps$(SIGNOFF_SUFFIX)
+SIGNOFF_SUMMARY ?= build/signoff/summary$(SIGNOFF_SUFFIX).txt
 SIGNOFF_SCRATCH ?= $(CHECKS_SCRATCH)/signoff_summary
 # RECORD=1 records the figures in runs/signoff.csv, RELEASE=1 runs the release bars
 SIGNOFF_OPTIONS := $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
@@ -37,8 +40,8 @@ SIGNOFF_GRADES := 150mhz 6ns
 # $(call signoff_grades,level), the level's run at each grade
 define signoff_grades
 	@for grade in $(SIGNOFF_GRADES); do \
-	  run=$(1)$$(test $$grade = 6ns && echo _6ns); \
-	  block=ldpc_core$$(test $$grade = 6ns && echo _6ns); \
+	  run=$(1)$$(test $$grade = 6ns && echo _6ns)$(SIGNOFF_SUFFIX); \
+	  block=ldpc_core$$(test $$grade = 6ns && echo _6ns)$(SIGNOFF_SUFFIX); \
 	  echo "sign-off of $$run"; \
 	  if test $(1) = ldpc_core || grep -Eq '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_STEPS)/$$block.log; then \
 	    $(call run_step,$$run,signoff run signoff/$$run.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)); \
@@ -87,7 +90,7 @@ signoff-checks:
 # SUMMARY
 signoff-summary:
 	@python3 scripts/signoff_summary.py --runs $(SIGNOFF_RUNS) --steps $(SIGNOFF_STEPS) \
-	  --pending signoff/pending --out $(SIGNOFF_SUMMARY)
+	  --pending signoff/pending --out $(SIGNOFF_SUMMARY) --suffix "$(SIGNOFF_SUFFIX)"
 
 # The negative control doctors copies of the last runs' reports and logs, and
 # each fault must fail the summary for its own reason.

@@ -21,13 +21,13 @@ VIEWS                         := $(BUILD)/views
 VIEWS_FINAL_ldpc_core         := $(BUILD)/ldpc_core/final
 VIEWS_ABSTRACT_ldpc_core      := $(BUILD)/ldpc_core/abstract
 VIEWS_RECORDED_ldpc_core      := build/ldpc_core/final/ldpc_core.def
-VIEWS_SIGNOFF_ldpc_core       ?= $(BUILD)/signoff/ldpc_core
+VIEWS_SIGNOFF_ldpc_core       ?= build/signoff/ldpc_core$(SIGNOFF_SUFFIX)
 VIEWS_FINAL_lawsonite_ldpc    := $(BUILD)/lawsonite_ldpc/final
 VIEWS_ABSTRACT_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/abstract
 VIEWS_FINISHED_lawsonite_ldpc := $(BUILD)/lawsonite_ldpc/finish/done
 VIEWS_RECORDED_lawsonite_ldpc := build/lawsonite_ldpc/final/lawsonite_ldpc.def
-VIEWS_SIGNOFF_lawsonite_ldpc  ?= $(BUILD)/signoff/lawsonite_ldpc
-VIEWS_TAPS                    ?= signoff/lawsonite_ldpc.toml
+VIEWS_SIGNOFF_lawsonite_ldpc  ?= build/signoff/lawsonite_ldpc$(SIGNOFF_SUFFIX)
+VIEWS_TAPS                    ?= signoff/lawsonite_ldpc$(SIGNOFF_SUFFIX).toml
 VIEWS_IR_MAPS                 ?= $(BUILD)/checks/ir_maps
 
 # GRADES
@@ -36,8 +36,8 @@ VIEWS_IR_MAPS                 ?= $(BUILD)/checks/ir_maps
 # maps at 1.25 times its own peak; the views carry them all, named with the
 # grade's suffix (none at 150 MHz, _6ns at 6.0 ns).
 VIEWS_GRADE_SUFFIXES              := _150mhz _6ns
-VIEWS_SIGNOFF_ldpc_core_6ns       ?= $(BUILD)/signoff/ldpc_core_6ns
-VIEWS_SIGNOFF_lawsonite_ldpc_6ns  ?= $(BUILD)/signoff/lawsonite_ldpc_6ns
+VIEWS_SIGNOFF_ldpc_core_6ns       ?= build/signoff/ldpc_core_6ns$(SIGNOFF_SUFFIX)
+VIEWS_SIGNOFF_lawsonite_ldpc_6ns  ?= build/signoff/lawsonite_ldpc_6ns$(SIGNOFF_SUFFIX)
 VIEWS_IR_MAPS_6ns                 ?= $(BUILD)/checks/ir_maps_6ns
 # $(call views_suffix,suffix): the suffix as the names carry it, none at 150 MHz
 views_suffix = $(filter-out _150mhz,$(1))

@@ -445,7 +445,9 @@ def main():
     parser.add_argument("--steps", required=True, help="folder of each step's log and exit code")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--suffix", default="", help="_eco for the configurations of release 1.5.1's ECO")
     args = parser.parse_args()
+    levels = tuple(level + args.suffix for level in LEVELS)
 
     rows = []
     try:
@@ -460,7 +462,7 @@ def main():
         classes = {}
 
     groups, judged = [], []
-    for level in LEVELS:
+    for level in levels:
         level_group, read = level_rows(level, args.runs, args.steps, pending, classes)
         groups.append(level_group)
         if read:
@@ -473,7 +475,7 @@ def main():
     # TABLE
     width = max(len(row.name) for row in every) + 2
     lines = []
-    for level in LEVELS:
+    for level in levels:
         path = os.path.join(args.runs, level, "report.json")
         stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path))) if os.path.isfile(path) \
             else "missing"
