@@ -199,13 +199,19 @@ Results are recorded in runs/.
        decoder flushes and counts every frame held.
      - bench run ``stall``
    * - SR-2
-     - ldpc_core accepted input beats behind the clamp during power-up
-       (reset released before isolation, demodulator holding beat 1), so the
-       first frame was lost.
-     - medium
-     - cfg_port_enable from the power sequencer keeps the input port closed
-       until isolation has been released.
-     - bench run ``power``
+     - The ECO and its frozen check start from a base that make rebuilds. A
+       rebuild that differs from the signed-off release 1.5 (another tool
+       version, a nondeterministic step) would pass every check while the
+       metal fits a base that was never built.
+     - high
+     - The cells of each level's final DEF (name, master, place,
+       orientation) are hashed at release 1.5, and make base-check holds the
+       rebuilt base to those fingerprints (mk/eco.mk) before the ECO stage
+       may start. The frozen sources stay in rtl/ and tb/, and the ECO's
+       changes are patches on copies.
+     - make base-check and its negative control make
+       base-fingerprint-fault, and make masks (the KLayout comparison of
+       the base and ECO GDS), which must show no base layer changed
    * - SR-3
      - A toggle-style BIST command started BIST by itself after a power cycle
        or a reset of one domain.

@@ -272,14 +272,14 @@ Counters live in the always-on register file and survive power-down.
    * - 0x000
      - CAPABILITY
      - RO
-     - 0x4C4401A3
+     - 0x4C4402A3
      - [3:0] check units (3), [7:4] iteration maximum (10), [11:8] revision
-       (1), [31:16] 0x4C44
+       (2), [31:16] 0x4C44
    * - 0x004
      - CONTROL
      - RW
      - 0x0000000A
-     - [3:0] iteration limit
+     - [3:0] iteration limit, 0 for the maximum of 10 (revision 2)
    * - 0x008
      - STATUS
      - RO
@@ -310,12 +310,12 @@ Counters live in the always-on register file and survive power-down.
      - RW1C
      - 0x00000000
      - [0] frame done, [1] BIST done, [2] BIST refused, [3] drain timeout or
-       supply loss, [4] frame dropped
+       supply loss, [4] frame dropped, [5] uncorrected frame (revision 2)
    * - 0x020
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - [4:0] mask for IRQ_STATUS
+     - [5:0] mask for IRQ_STATUS
    * - 0x024
      - UNCORRECTED
      - RO
@@ -367,12 +367,22 @@ Bits 1 and 2 follow the decoder through its clamps and read 0 while it is off.
 The other bits are held in the register file and survive power-down. A 0 from
 a clamp always reads as safe: not busy, not running.
 
-* CAPABILITY[11:8] is the revision of the register map. It reads 1 from
-  revision 1 (release 1.2), which added UNCORRECTED, so CAPABILITY resets to
-  0x4C4401A3. In releases 1.0 and 1.1 the field reads 0 and CAPABILITY resets
-  to 0x4C4400A3.
-* CONTROL[3:0] reads back as written. The decoder clamps it to 1 to 10 when it
-  latches it for a frame.
+* CAPABILITY[11:8] is the revision of the register map. It reads 2 from
+  revision 2 (release 1.5.1), which adds IRQ_STATUS[5] and IRQ_ENABLE[5] and takes
+  CONTROL[3:0] = 0 as the iteration maximum, so CAPABILITY resets to
+  0x4C4402A3. Revision 1 (releases 1.2 to 1.5), which added UNCORRECTED,
+  reads 1 (0x4C4401A3). In releases 1.0 and 1.1 the field reads 0 and
+  CAPABILITY resets to 0x4C4400A3. CAPABILITY is a constant: no reset changes
+  it, and a read in the first access after any reset returns 0x4C4402A3.
+* CONTROL[3:0] reads back as written, 0 included. The decoder latches it when
+  it takes a frame for decoding and clamps it: 0 selects the iteration
+  maximum of 10, 1 to 10 are taken as they are, and 11 to 15 become 10. In
+  revision 1 and before, 0 became 1. A write takes effect at the next frame
+  taken after it, a write of 0 as any other value (Requests that meet): the
+  frame in decoding keeps the limit latched at its start.
+  CONTROL survives power-down, supply loss and rst_n, so a 0 written before
+  them still gives 10 iterations at most to the first frame after power-up;
+  aresetn returns it to 10.
 * FRAMES counts frames handed to the serializer. A frame later dropped from the
   serializer by a flush was already counted here and also counts as a power
   drop.
@@ -388,7 +398,19 @@ a clamp always reads as safe: not busy, not running.
   frames only while UNCORRECTED is below 0xFFFF and FRAMES has not wrapped.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. Bit 4 is
   set by both kinds of drop. irq is a flop holding the OR of
-  IRQ_STATUS & IRQ_ENABLE one aclk cycle later.
+  IRQ_STATUS & IRQ_ENABLE one aclk cycle later: it changes on the aclk edge
+  after the edge that sets or clears a bit or writes IRQ_ENABLE.
+* IRQ_STATUS[5], uncorrected frame (revision 2), is set on the frame-done
+  event of every frame handed to the serializer with converged = 0, the same
+  event that counts UNCORRECTED, so bit 0 is set with it. A converged frame
+  sets bit 0 alone. As for UNCORRECTED, a frame later dropped from the
+  serializer by a flush has already set it, and a frame lost before it
+  reached the serializer (a power drop, a supply loss, rst_n) or whose
+  frame-done pulse is cut off by a supply loss or rst_n does not set it. It is
+  write-1-to-clear like the other bits: a write with wstrb[0] high and
+  wdata[5] = 1 clears it, and a write with wstrb[0] low, or with wdata[5] = 0,
+  keeps it. IRQ_ENABLE[5] masks it into irq. Bit 5 and IRQ_ENABLE[5]
+  survive power-down, supply loss and rst_n, and only aresetn clears them.
 * An event shows in its counter or IRQ_STATUS bit within four aclk cycles of
   its pulse.
 
@@ -502,15 +524,21 @@ Resets
        without a count, and a running BIST ends without done (its request is
        reported as refused). in_ready and out_* are low. The power-control
        synchronizers read pwr_req = 1 and pwr_good = 0. The register file
-       keeps every register and counter, STATUS[0] to STATUS[2] read 0, and
-       AXI keeps working.
+       keeps every register and counter, IRQ_STATUS[5], IRQ_ENABLE[5] and a
+       CONTROL of 0 among them, irq holds its level, STATUS[0] to STATUS[2]
+       read 0, and AXI keeps working.
      - If pwr_req is low and pwr_good high, power-up runs at once and in_ready
        rises within 36 clk cycles of the release. A beat held from the first
-       cycle after release is accepted as beat 1 of a frame.
+       cycle after release is accepted as beat 1 of a frame. An access held
+       from the first aclk cycle after release completes as at any other time
+       and sees the kept registers (IRQ_STATUS[5], IRQ_ENABLE[5], CONTROL as
+       written), with STATUS[0] to STATUS[2] reading 0 until power-up ends.
+       The first frame taken after power-up latches CONTROL anew, 0 as 10.
    * - aresetn alone
      - The AXI readies, bvalid, rvalid and irq fall at once and no handshake
        completes. A transaction in flight is abandoned. Every register takes
-       its reset value, and events in this time are not recorded. The decoder
+       its reset value (IRQ_STATUS[5] and IRQ_ENABLE[5] 0, CONTROL 10), and
+       events in this time are not recorded. The decoder
        sees the iteration limit 10, PD_TIMEOUT 4096 and no BIST request from
        the next aclk edge. The frame in decoding keeps its latched limit, a
        drain in progress goes on against the timeout of 4096, and a running
@@ -519,14 +547,20 @@ Resets
      - The readies rise on the fifth aclk edge after release (two synchronizer
        stages, two clock-aligned stages and the channel enable). An access held
        from the first cycle after release then completes and sees reset
-       values, with STATUS[0] to STATUS[2] live.
+       values, with STATUS[0] to STATUS[2] live: a read is taken on the sixth
+       aclk edge and returns 0 from IRQ_STATUS and IRQ_ENABLE, 0x0000000A from
+       CONTROL and 0x4C4402A3 from CAPABILITY. irq stays low until a bit is
+       set and enabled again.
    * - both
      - as both rows above
      - as both rows above
    * - power cycle
      - The decoder's state is lost as for rst_n. Counters, CONTROL, PD_TIMEOUT
-       and IRQ registers are kept.
-     - Power-up as above.
+       and IRQ registers are kept, IRQ_STATUS[5], IRQ_ENABLE[5] and a CONTROL
+       of 0 among them, and irq holds its level. AXI works throughout.
+     - Power-up as above. An access in the first aclk cycle after pwr_ack
+       rises or falls sees the kept registers, and the first frame taken
+       after power-up latches CONTROL anew, 0 as 10.
 
 No port accepts a transfer while the logic behind it is in reset. in_ready is
 clamped low from isolation, which is asserted no later than the decoder's
@@ -557,12 +591,17 @@ Requests that meet
    * - counter read on the edge that it counts
      - The read returns the old value, and the event is counted.
    * - IRQ_STATUS write of 1 on the edge its event sets the bit
-     - The bit stays set.
+     - The bit stays set. This holds for bit 5 and the frame-done event of an
+       uncorrected frame too.
    * - length drop, power drop and frame done on one edge
      - Each is counted.
    * - CONTROL write against a frame start
      - A frame taken on a clk edge after the aclk edge of the write uses the
-       new limit. The frame in decoding keeps its own.
+       new limit. The frame in decoding keeps its own. A write of 0 in
+       mid-traffic behaves the same way: the frames taken after it run up to
+       10 iterations, and the frame in decoding keeps the limit that it
+       latched; a write of another value while a frame runs at 0 leaves that
+       frame at 10.
    * - PD_TIMEOUT write during a drain
      - The new value applies at once. If the count has already reached it,
        the flush follows at the next counted cycle.
@@ -637,7 +676,7 @@ register file are synchronous paths of one clk period.
    * - cfg_iter_limit[3:0]
      - in
      - aclk level
-     - CONTROL[3:0], latched when a frame is taken
+     - CONTROL[3:0], latched when a frame is taken, 0 as 10
    * - cfg_port_enable
      - in
      - clk level

@@ -188,9 +188,10 @@ converged with count it. Reaching the limit ends it as not converged with count
 equal to the limit.
 
 The limit is latched from cfg_iter_limit when the frame is taken for decoding
-and clamped to 1 to 10 (0 becomes 1, 11 to 15 become 10). The output frame
-carries the decisions of the 180 information symbols and the status
-{converged, count}.
+and clamped to 1 to 10: 0 selects the iteration maximum of 10, and 11 to 15
+become 10 (register map revision 2; in revision 1 and before, 0 became 1).
+The output frame carries the decisions of the 180 information symbols and the
+status {converged, count}.
 
 
 Schedule
@@ -391,6 +392,16 @@ Sequencer rules
   with in_valid low, any cycle of a discard run, or out_valid high with
   out_ready low. A discard run counts even while beats arrive, because a
   demodulator that never sends in_last would otherwise hold the drain open.
+* The iteration limit is latched from cfg_iter_limit on the clk edge that
+  takes a frame for decoding, through the clamp limit_clamped: 0 gives 10,
+  the iteration maximum (revision 2; 1 in revision 1 and before), 1 to 10 stay, and
+  11 to 15 give 10. The frame keeps the latched limit to its end, whatever
+  cfg_iter_limit does meanwhile, so a change of CONTROL in mid-traffic, to 0
+  or to any other value, takes effect at the next frame taken. The latched
+  limit is lost with the decoder's state at power-down, supply loss and
+  rst_n, and the next frame latches cfg_iter_limit anew, which the register
+  file has kept through them (0 still gives 10). aresetn sets cfg_iter_limit
+  to 10 from the next aclk edge, and the frame in decoding keeps its own.
 
 Register file
 -------------
@@ -398,7 +409,8 @@ Register file
 The register file sits in the top on aclk and holds every register of
 doc/interface.rst. Revision 1 (release 1.2) adds a count of the frames that
 fail to converge, so that software can follow the channel without reading
-every frame's status. The requirements of revision 1 are:
+every frame's status. Revision 2 adds an interrupt on such a frame and the
+iteration maximum at CONTROL = 0. The requirements of revision 1 are:
 
 1. UNCORRECTED is a read-only register at byte address 0x024 (word 9). Bits
    [15:0] hold the count and bits [31:16] read 0.
@@ -414,7 +426,40 @@ every frame's status. The requirements of revision 1 are:
    it, through the register file's clock-aligned reset as for FRAMES, so the
    first read that the slave accepts after aresetn returns 0.
 6. CAPABILITY[11:8] is the revision and reads 1, so CAPABILITY reads
-   0x4C4401A3. The field reads 0 in releases 1.0 and 1.1.
+   0x4C4401A3 in revision 1 (releases 1.2 to 1.5). The field reads 0 in
+   releases 1.0 and 1.1.
+
+Revision 2 is release 1.5.1, made as a metal-only ECO on release 1.5's layouts
+(doc/eco.rst). Its requirements are:
+
+1. IRQ_STATUS[5], uncorrected frame, is set by the frame-done event of a
+   frame handed to the serializer with converged = 0: the captured frame-done
+   event and converged level that count UNCORRECTED, on the same aclk edge,
+   so bit 5 is set with bit 0 and shows within four aclk cycles of the pulse.
+   A converged frame does not set it.
+2. Bit 5 follows the rules of UNCORRECTED for frames: a frame dropped from the
+   serializer by a flush after its hand-over has set it, and a frame lost
+   before the serializer, to a power drop, a supply loss or rst_n, or whose
+   frame-done pulse is cut off by a supply loss or rst_n, does not.
+3. Bit 5 is write-1-to-clear like bits 0 to 4: a write of 1 to bit 5 with
+   wstrb[0] high clears it, a write with wstrb[0] low or a 0 in bit 5 keeps
+   it, and an event on the edge of its clear keeps it set.
+4. IRQ_ENABLE[5] masks bit 5 into irq. IRQ_ENABLE keeps bits [5:0], and irq
+   follows IRQ_STATUS & IRQ_ENABLE one aclk cycle later.
+5. Bit 5 and IRQ_ENABLE[5] survive power-down, supply loss and rst_n, and irq
+   holds its level through them. aresetn clears both through the register
+   file's clock-aligned reset, irq falls at once with it, and the first read
+   that the slave accepts after aresetn returns 0 from both registers.
+6. CONTROL[3:0] = 0 selects the iteration maximum of 10 in the decoder's
+   clamp (Sequencer rules), in place of 1. Values 1 to 10 are unchanged, and
+   11 to 15 still become 10. CONTROL reads 0 back as written, keeps it
+   through power-down, supply loss and rst_n, and resets to 10 on aresetn.
+7. CAPABILITY[11:8] reads 2, so CAPABILITY reads 0x4C4402A3.
+
+Revision 2 changes one constant of the sequencer's clamp in ldpc_core, and in
+the register file one status flop, one mask flop, their set, clear and read
+terms and the CAPABILITY constant, so that it can be built as a metal-only ECO
+on spare cells. No other logic changes.
 
 
 Levels and power domains
