@@ -199,3 +199,25 @@ masks-fault: eco-layout
 	else \
 	  echo "masks failed on an added Activ shape, as it must"; \
 	fi
+
+# PICTURES
+# Each level's spares among its cells: free in red, used in green. The base's
+# from build/, the ECO's from build/eco.
+SPARE_LEFS := $(CELL_LEF) $(MACRO_LEFS)
+SPARE_PICTURES := $(ECO_BUILD)/pictures
+
+.PHONY: spare-pictures
+spare-pictures: $(BASE_DONE) eco-layout
+	@mkdir -p $(SPARE_PICTURES)
+	@for level in ldpc_core lawsonite_ldpc; do \
+	  lefs="$(SPARE_LEFS)"; test $$level = lawsonite_ldpc && lefs="$$lefs $(ECO_BUILD)/ldpc_core/abstract/ldpc_core.lef"; \
+	  python3 scripts/spare_picture.py --def build/$$level/final/$$level.def --lef $$lefs \
+	    --out $(SPARE_PICTURES)/$$level-base.png || exit 1; \
+	  python3 scripts/spare_picture.py --def $(ECO_BUILD)/$$level/final/$$level.def --lef $$lefs \
+	    --out $(SPARE_PICTURES)/$$level-eco.png || exit 1; \
+	done
+	@python3 scripts/spare_picture.py --def $(ECO_BUILD)/lawsonite_ldpc/final/lawsonite_ldpc.def \
+	  --lef $(SPARE_LEFS) $(ECO_BUILD)/ldpc_core/abstract/ldpc_core.lef --box 780 0 1600 61 --pixels 800 \
+	  --out $(SPARE_PICTURES)/lawsonite_ldpc-eco-strip.png
+	@python3 scripts/spare_picture.py --def $(ECO_BUILD)/ldpc_core/final/ldpc_core.def --lef $(SPARE_LEFS) \
+	  --box 420 120 840 360 --pixels 800 --out $(SPARE_PICTURES)/ldpc_core-eco-sequencer.png
