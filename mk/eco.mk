@@ -48,9 +48,10 @@ eco-designs:
 	@python3 scripts/eco_designs.py --check
 
 # BASE
-# Release 1.5's cells, hashed at its release run (r31). A rebuild of the base
-# that differs from them stops the ECO before it starts.
-BASE_COMMIT := RELEASE_1_5_COMMIT
+# The cells of release 1.5's layouts as commit BASE_COMMIT builds them, hashed
+# in r30. A rebuild of the base that differs from them stops the ECO before
+# it starts.
+BASE_COMMIT := 58dc648
 BASE_FINGERPRINTS := ldpc_core=bd7d6436875796743cade90c7f0cc297aa60eeb525b96c9ebc33483897d78c00 \
                      lawsonite_ldpc=eb02972e8c27d6266a198820271d8936bdf38540e061a60af4e85d210b5f8f53
 BASE_DB_ldpc_core        := build/ldpc_core/eco/ldpc_core.odb
