@@ -354,10 +354,12 @@ proc scan_loads {net} {
 }
 
 # The buffered copy of a net, the net itself included, with the most room
-# under the fanout limit of 8 for more loads
+# under the fanout limit of 8 for more loads. Behind a port the search starts
+# at the net given, since a port must reach logic through its buffer only.
 proc copy_with_room {net {more 1}} {
     set best $net
-    set queue [list [logic_net $net]]
+    set origin [logic_net $net]
+    set queue [list [expr {[llength [$origin getBTerms]] ? $net : $origin}]]
     while {[llength $queue]} {
         set queue [lassign $queue copy]
         if {[load_count $copy] < [load_count $best]} {
