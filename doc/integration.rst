@@ -934,6 +934,43 @@ every read-back on its bad input. Release 1.3 had 24 of 24 in r18, and
 releases 1.1 and 1.2 had 24 of 24 each in r12.
 
 
+Spare cells and the metal-only ECO
+==================================
+
+From release 1.5 both levels carry spare cells for fixes in metal alone:
+30 clusters in ldpc_core (780 cells, 10,451 um2, on VDD_DEC) and 2 in the
+top's always-on strip (52 cells, 599 um2, on VDD). They are named
+``spare_cNN_KIND_I``, fixed in place, tied off by tie cells of their own
+cluster and outside the scan chains until used (doc/specification.rst,
+spare cells). The chip's cell counts and power include them: they take
+0.0001 mW, all leakage (r30).
+
+Release 1.5.1 uses some of them (doc/eco.rst). The masks that it changes
+are the GDS layers whose shapes differ from release 1.5's, counted by
+``make masks`` (r31):
+
+==============  ==================================  ===============================
+level           layers changed                      shapes differing
+==============  ==================================  ===============================
+ldpc_core       Metal1 to Metal4, Via1 to Via3      234 (Metal2 55, Via2 63)
+lawsonite_ldpc  Metal1 to Metal5, Via1 to Via4      1,523 (Metal2 314, Via2 332)
+==============  ==================================  ===============================
+
+No base layer (Activ, GatPoly, the implants, NWell, Cont) and no TopMetal
+changes. The spares left for the next ECO:
+
+==============  ======  ============================================================
+level           left    kinds
+==============  ======  ============================================================
+ldpc_core       775     60 scan flops, 60 AND2, 60 NAND2, 59 NOR2, 30 each of XOR2,
+                        OR2, MUX2, NOR4, buf_2, buf_4, inv_2, delay cell and antenna
+                        diode, 28 A21O, 28 inv_1, and their tie cells
+lawsonite_ldpc  30      3 NOR2, 2 OR2, 2 inv_1, 1 MUX2, 2 buf_2, 4 delay cells, 2
+                        antenna diodes, and their tie cells; no flop
+==============  ======  ============================================================
+
+Chain 17 leads with the two flops of release 1.5.1 and holds 223 flops.
+
 Status at release 1.4
 =====================
 

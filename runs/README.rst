@@ -64,6 +64,8 @@ r30    0f12c7a     ldpc_core       sign-off       +0.686   0.000    +0.088  0   
 r30    0f12c7a     block, 6.0 ns   sign-off       +0.021   0.000    +0.088  0         0    116,354, 1.88 mm2   r30-spares-signoff
 r30    0f12c7a     lawsonite_ldpc  sign-off       +0.867   0.000    +0.149  0         0    2,133, 0.035 mm2    r30-spares-signoff
 r30    0f12c7a     top, 6.0 ns     sign-off       +0.201   0.000    +0.149  0         0    2,133, 0.035 mm2    r30-spares-signoff
+r31    (main)      ldpc_core       metal ECO      +0.123   0.000    +0.079  0         0    116,354, 1.88 mm2   r31-metal-eco
+r31    (main)      lawsonite_ldpc  metal ECO      +0.202   0.000    +0.021  0         0    2,133, 0.035 mm2    r31-metal-eco
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
