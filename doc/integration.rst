@@ -952,7 +952,7 @@ are the GDS layers whose shapes differ from release 1.5's, counted by
 ==============  ==================================  ===============================
 level           layers changed                      shapes differing
 ==============  ==================================  ===============================
-ldpc_core       Metal1 to Metal4, Via1 to Via3      234 (Metal2 55, Via2 63)
+ldpc_core       Metal1 to Metal4, Via1 to Via3      229 (Metal2 45, Via2 66)
 lawsonite_ldpc  Metal1 to Metal5, Via1 to Via4      1,523 (Metal2 314, Via2 332)
 ==============  ==================================  ===============================
 
