@@ -365,4 +365,3 @@ include mk/sram_model.mk
 include mk/formal.mk
 include tools/equiv.mk
 include mk/signoff.mk
-include mk/eco.mk

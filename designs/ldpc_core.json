@@ -64,14 +64,14 @@
     "instance": "dut.u_core",
     "plusargs": [
       "+test=workload",
-      "+test=converge",
+      "+test=converge +then=limit_zero",
       "+test=backpressure",
       "+test=resets",
       "+test=power",
       "+test=framing",
       "+test=bist",
       "+test=stall",
-      "+test=uncorrected",
+      "+test=uncorrected +then=irq_uncorrected",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[1].u_bank.g_macro[0].u_sram.u_macro:190:17:sa1",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[2].u_cnu.u_memory.u_low.u_macro:200:40:sa0",
       "+test=bist_fault +sram_fault=dut.u_core.u_input_buffer.u_half_1.u_macro:220:33:sa1"

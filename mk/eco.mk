@@ -1,4 +1,7 @@
 # RELEASE 1.5.1 ECO
+# The Makefile no longer includes this file, and CI runs none of it: the
+# sources carry revision 2, and release 1.6 lays it out anew. It runs at
+# commit 1209690, whose Makefile includes it.
 # Release 1.5's RTL, bench and scripts stay as they are, so make rebuilds its
 # layouts. The ECO is a stage on those routed databases. Its RTL and test
 # changes are patches in eco/, applied to copies under build/eco/src, and the

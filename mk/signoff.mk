@@ -5,7 +5,7 @@
 # ldpc_core macro, or the block's default folder at 150 MHz).
 SIGNOFF_JOBS    ?= 12
 # The sign-off command writes under build/signoff whatever the build folder.
-# SIGNOFF_SUFFIX _eco picks release 1.5.1's ECO configurations (mk/eco.mk).
+# SIGNOFF_SUFFIX picks the configurations signoff/LEVEL[_6ns]SUFFIX.toml.
 SIGNOFF_SUFFIX  ?=
 SIGNOFF_RUNS    ?= build/signoff
 SIGNOFF_STEPS   ?= build/signoff/steps$(SIGNOFF_SUFFIX)

@@ -392,7 +392,10 @@ def check_phase(banks, r):
 
 
 def clamp_limit(limit):
-    return min(MAX_ITERATIONS, max(1, limit))
+    """The latched limit: 0 selects the maximum (register map revision 2), 11 to 15 clamp to it."""
+    if limit == 0:
+        return MAX_ITERATIONS
+    return min(MAX_ITERATIONS, limit)
 
 
 def info_bits_of(decisions):

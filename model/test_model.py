@@ -106,7 +106,8 @@ def test_noiseless_decode():
 
 
 def test_limit_and_packing():
-    assert [model.clamp_limit(limit) for limit in range(16)] == [1] + list(range(1, 11)) + [10] * 5
+    # CONTROL[3:0] = 0 selects the maximum of 10 (revision 2; 1 in revision 1 and before), 11 to 15 clamp to 10
+    assert [model.clamp_limit(limit) for limit in range(16)] == [10] + list(range(1, 11)) + [10] * 5
     rng = random.Random(15)
     llr = [rng.randrange(-32, 32) for _ in range(1440)]
     beats = model.pack_input(llr)
@@ -155,9 +156,19 @@ def test_code_header(path=HEADER):
             assert (exponents >> (4 * slot)) & 15 == model.E[r][c], "ROW_EXPONENTS_%d slot %d" % (r, slot)
 
 
+def test_limit_zero_decode():
+    # A noise frame never converges, so a limit of 0 runs the full 10 iterations, bit for bit as a limit of 10.
+    llr = model.noise_frame(random.Random(16))
+    at_zero = model.decode_frame(llr, 0)
+    at_ten = model.decode_frame(llr, 10)
+    assert not at_zero["converged"] and at_zero["iterations"] == 10, \
+        "limit 0: converged %s after %d" % (at_zero["converged"], at_zero["iterations"])
+    assert at_zero["info_bits"] == at_ten["info_bits"] and at_zero["banks"] == at_ten["banks"], "limit 0 differs from 10"
+
+
 TESTS = [test_no_four_cycle, test_parity_solvable, test_encoder_syndrome, test_tables,
          test_wht_definition, test_norm_one, test_design_review_dr1, test_noiseless_decode,
-         test_limit_and_packing, test_code_header]
+         test_limit_and_packing, test_limit_zero_decode, test_code_header]
 
 
 def run(tests):

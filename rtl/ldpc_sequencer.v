@@ -122,7 +122,7 @@ module ldpc_sequencer (
     reg  [1:0] settle_q;
 
     wire [2:0] cnu_all = cnu_seen_q | cnu_done;
-    wire [3:0] limit_clamped = (cfg_iter_limit == 4'd0) ? 4'd1 : ((cfg_iter_limit > 4'd10) ? 4'd10 : cfg_iter_limit);
+    wire [3:0] limit_clamped = (cfg_iter_limit == 4'd0) ? 4'd10 : ((cfg_iter_limit > 4'd10) ? 4'd10 : cfg_iter_limit);
     wire can_take = frame_ready && !drain_q && !flush_q && (bist_state_q == B_IDLE) && !abandon_q;
 
     always @(posedge clk or negedge rst_n) begin

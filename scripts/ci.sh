@@ -100,12 +100,6 @@ step sram_model_fault make sram-model-compare-fault
 step grade_designs python3 scripts/grade_designs.py --check
 step grade_designs_fault make grade-designs-fault
 
-# RELEASE 1.5.1 ECO: PATCHED COPIES
-step eco_designs python3 scripts/eco_designs.py --check
-step eco_src make eco-src
-step eco_model make eco-model
-step eco_unit make eco-unit
-
 # SIGN-OFF ON THE RTL
 # The two run side by side, each on part of the machine.
 async_step signoff_core_rtl signoff_step signoff/ldpc_core.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_core_rtl
@@ -113,11 +107,6 @@ async_step signoff_top_rtl signoff_step signoff/lawsonite_ldpc.toml --only lock,
 # The 6.0 ns grade's configurations on the same RTL: the lock and the bench at 6.0 ns
 async_step signoff_core_6ns_rtl signoff_step signoff/ldpc_core_6ns.toml --only lock,design,bench -j 2 --out build/signoff/ci_core_6ns_rtl
 async_step signoff_top_6ns_rtl signoff_step signoff/lawsonite_ldpc_6ns.toml --only lock,design,bench -j 2 --out build/signoff/ci_top_6ns_rtl
-# The ECO's bench on the patched RTL, with coverage at 150 MHz
-async_step signoff_core_eco_rtl signoff_step signoff/ldpc_core_eco.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci_core_eco_rtl
-async_step signoff_top_eco_rtl signoff_step signoff/lawsonite_ldpc_eco.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci_top_eco_rtl
-async_step signoff_core_6ns_eco_rtl signoff_step signoff/ldpc_core_6ns_eco.toml --only lock,design,bench -j 1 --out build/signoff/ci_core_6ns_eco_rtl
-async_step signoff_top_6ns_eco_rtl signoff_step signoff/lawsonite_ldpc_6ns_eco.toml --only lock,design,bench -j 1 --out build/signoff/ci_top_6ns_eco_rtl
 async_step activity make activity
 async_step syndrome_fault make syndrome-fault
 async_step mutant_proofs make mutant-proofs
@@ -127,12 +116,10 @@ step activity_fault make activity-fault
 
 # FLOW AT FULL SIZE
 # The layout's thread count is pinned: the tools' results differ with it, and
-# the releases are built with eight. Release 1.5's layout is built with the
+# the releases are built with eight. The layout is built with the
 # 6.0 ns grade's constraints (the Makefile's FLOW_GRADE) and judged at both
-# grades, and its cells must equal the release's before the ECO starts.
+# grades.
 step flow make all THREADS=8
-step base_check make base-check
-step base_fingerprint_fault make base-fingerprint-fault
 step check_floorplan make check-floorplan
 step check_layout make check-layout
 step check_pins_fault make check-pins-fault
@@ -150,21 +137,6 @@ open_step flat_timing_6ns flat_timing_6ns make flat-timing CHECK_GRADE=6ns
 step clock_balance make clock-balance
 step clock_balance_6ns make clock-balance CHECK_GRADE=6ns
 step insertion_limit_fault make insertion-limit-fault
-
-# RELEASE 1.5.1 ECO: LAYOUT
-# The metal-only ECO on both levels, its masks, and the own checks on its
-# netlists. Sign-off of the ECO's layouts runs in make signoff only.
-step eco_layout make eco-layout THREADS=8
-step metal_eco_fault make metal-eco-fault
-step masks make masks
-step masks_fault make masks-fault
-step eco_check_layout make eco-run ECO_TARGET=check-layout
-open_step eco_route_summary eco_route_summary python3 scripts/check_route.py build/eco/ldpc_core/metal_eco/summary.rpt build/eco/lawsonite_ldpc/metal_eco/summary.rpt
-step eco_equiv make eco-run ECO_TARGET=equiv
-step eco_scan_shift make eco-run ECO_TARGET=scan-shift
-step eco_decoder_off make eco-run ECO_TARGET=decoder-off
-step eco_bist_netlist make eco-run ECO_TARGET=bist-netlist
-step eco_clock_balance make eco-run ECO_TARGET=clock-balance
 
 # CONSTRAINTS ON THE PLACED LEVELS
 step early_core signoff_step signoff/ldpc_core.toml --early build/ldpc_core/place/ldpc_core.def -j "$JOBS" --out build/signoff/ci_core_early

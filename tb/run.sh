@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tb/run.sh [-s verilator|icarus] [-b BUILD_DIR] [TEST|+PLUSARGS ...]
-# A test name runs every entry of the bench's plusargs list in design.json that names it, or +test=TEST
-# alone if none does. An argument starting with + is the whole plusargs of one run.
+# A test name runs every entry of the bench's plusargs list in design.json that names it (as +test=TEST or,
+# for a run's second test, +then=TEST), or +test=TEST alone if none does. An argument starting with + is the
+# whole plusargs of one run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -38,20 +39,26 @@ for argument in "$@"; do
   found=0
   for entry in "${listed[@]}"; do
     read -ra words <<< "$entry"
-    if [ "${words[0]}" = "+test=$argument" ]; then
-      runs+=("$entry")
-      found=1
-    fi
+    for word in "${words[@]}"; do
+      if [ "$word" = "+test=$argument" ] || [ "$word" = "+then=$argument" ]; then
+        runs+=("$entry")
+        found=1
+        break
+      fi
+    done
   done
   [ $found -eq 1 ] || runs+=("+test=$argument")
 done
 
-# A run is named after its test, with a count where the test has several runs.
+# A run is named after its test (and its second test, test+then), with a count where the test has several runs.
 names=()
 declare -A seen=()
 for entry in "${runs[@]}"; do
   read -ra words <<< "$entry"
   test=${words[0]#+test=}
+  for word in "${words[@]}"; do
+    [[ $word == +then=* ]] && test=$test+${word#+then=}
+  done
   seen[$test]=$(( ${seen[$test]:-0} + 1 ))
   name=$test
   [ "${seen[$test]}" -eq 1 ] || name=$test.${seen[$test]}
@@ -92,7 +99,7 @@ wait
 status=0
 for name in "${names[@]}"; do
   result=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1 || true)
-  printf "%-13s %-11s %s\n" "$name" "${result:-no result}" "$(cat "$build/$name.time")"
+  printf "%-27s %-11s %s\n" "$name" "${result:-no result}" "$(cat "$build/$name.time")"
   [ "$result" = "BENCH PASS" ] || status=1
 done
 exit $status

@@ -104,7 +104,7 @@ module ldpc_core #(
     wire accept = cfg_port_enable & ~flush_q & (~drain_q | in_frame_q) & (bist_state_q == 2'd0) & ~held_q;
     wire take = in_valid & accept;
     wire out_take = out_valid_q & out_ready;
-    wire [3:0] limit_clamped = (cfg_iter_limit == 4'd0) ? 4'd1 : ((cfg_iter_limit > 4'd10) ? 4'd10 : cfg_iter_limit);
+    wire [3:0] limit_clamped = (cfg_iter_limit == 4'd0) ? 4'd10 : ((cfg_iter_limit > 4'd10) ? 4'd10 : cfg_iter_limit);
     wire events_pending = (frame_pending_q != 0) || (length_pending_q != 0) || (power_pending_q != 0)
                        || (frame_phase_q != 0) || (length_phase_q != 0) || (power_phase_q != 0);
 

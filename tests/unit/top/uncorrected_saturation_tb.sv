@@ -7,8 +7,8 @@ module uncorrected_saturation_tb;
   localparam logic [11:0] REG_FRAMES      = 12'h00C;
   localparam logic [11:0] REG_UNCORRECTED = 12'h024;
 
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h4C44_01A3;
-  localparam int REVISION = 1;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h4C44_02A3;
+  localparam int REVISION = 2;
 
   // PORTS
   logic        aclk = 1'b0;
