@@ -289,6 +289,45 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/common/clock_report.tcl
 
+# LATE PORT REGISTERS
+# An input's path counts from the registers' mean late arrival to its
+# register's early one, with no common path given back, so the clock derates
+# cost it about 0.25 ns at slow that a path between registers gets back. In
+# r32's first layout the serializer's beat count read +0.075 ns from out_ready
+# at sign-off at 6.0 ns, against the +0.10 ns asked, on 1.2 ns of logic that
+# repair could not shorten. The registers that take an input's path with
+# under 0.1 ns of slack here, and whose own paths have over 0.5 ns, are
+# clocked one buffer later, the worst eight at most.
+set late_loads [dict create]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0.1 -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {[get_property $end lib_pin_name] ne "D" || [dict size $late_loads] >= 8} {
+        continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $end]]
+    set clock_iterm [$block findITerm $inst_name/CLK]
+    if {$clock_iterm eq "NULL" || [dict exists $late_loads [$clock_iterm getName]]} {
+        continue
+    }
+    set onward [find_timing_paths -from [get_pins $inst_name/CLK] -path_delay max -scenes slow -group_path_count 1 \
+                    -sort_by_slack]
+    set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
+    if {$onward_slack > 0.5} {
+        dict set late_loads [$clock_iterm getName] $clock_iterm
+        puts [format "late port register %s: slack %.3f ns in, %.3f ns onward" $inst_name \
+                  [get_property $path slack] $onward_slack]
+    }
+}
+set late_nets [dict create]
+foreach iterm [dict values $late_loads] {
+    dict lappend late_nets [[$iterm getNet] getName] $iterm
+}
+dict for {net iterms} $late_nets {
+    delay_clock_loads $iterms
+}
+puts "late port register clock buffers: [dict size $late_nets]"
+
 # TIMING REPAIR
 # Hold is repaired at both corners. The SRAM inputs keep 0.1 ns more in hand
 # than their Liberty checks ask, given as hold uncertainty at the SRAM clock
