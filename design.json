@@ -76,12 +76,12 @@
     "plusargs": [
       "+test=workload",
       "+test=converge +then=limit_zero",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=power",
-      "+test=framing",
+      "+test=backpressure +then=handover_wait",
+      "+test=resets +then=bist_drain",
+      "+test=power +then=flush_last",
+      "+test=framing +then=length_hold",
       "+test=bist",
-      "+test=stall",
+      "+test=stall +then=discard_wait",
       "+test=uncorrected +then=irq_uncorrected",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[1].u_bank.g_macro[0].u_sram.u_macro:190:17:sa1",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[2].u_cnu.u_memory.u_low.u_macro:200:40:sa0",

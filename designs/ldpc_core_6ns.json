@@ -65,12 +65,12 @@
     "plusargs": [
       "+test=workload +period_ns=6.0",
       "+test=converge +then=limit_zero +period_ns=6.0",
-      "+test=backpressure +period_ns=6.0",
-      "+test=resets +period_ns=6.0",
-      "+test=power +period_ns=6.0",
-      "+test=framing +period_ns=6.0",
+      "+test=backpressure +then=handover_wait +period_ns=6.0",
+      "+test=resets +then=bist_drain +period_ns=6.0",
+      "+test=power +then=flush_last +period_ns=6.0",
+      "+test=framing +then=length_hold +period_ns=6.0",
       "+test=bist +period_ns=6.0",
-      "+test=stall +period_ns=6.0",
+      "+test=stall +then=discard_wait +period_ns=6.0",
       "+test=uncorrected +then=irq_uncorrected +period_ns=6.0",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[1].u_bank.g_macro[0].u_sram.u_macro:190:17:sa1 +period_ns=6.0",
       "+test=bist_fault +sram_fault=dut.u_core.g_row[2].u_cnu.u_memory.u_low.u_macro:200:40:sa0 +period_ns=6.0",

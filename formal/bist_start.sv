@@ -12,6 +12,7 @@ module bist_start (
     input wire        out_ready,
     input wire        frame_ready,
     input wire        in_frame,
+    input wire        in_discard,
     input wire        drop_length,
     input wire        drop_abandon,
     input wire [2:0]  cnu_done,
@@ -56,6 +57,7 @@ module bist_start (
         .frame_take       (),
         .frame_release    (),
         .in_frame         (in_frame),
+        .in_discard       (in_discard),
         .abandon          (),
         .drop_length      (drop_length),
         .drop_abandon     (drop_abandon),
@@ -107,6 +109,11 @@ module bist_start (
         if (!started) begin
             assume (!rst_n);
         end
+    end
+
+    // A discard run is part of a frame in progress, as in the input buffer.
+    always @(*) begin
+        assume (!in_discard || in_frame);
     end
 
     always @(*) begin

@@ -12,6 +12,7 @@ module decision_order (
     input wire        out_ready,
     input wire        frame_ready,
     input wire        in_frame,
+    input wire        in_discard,
     input wire        drop_length,
     input wire        drop_abandon,
     input wire [2:0]  cnu_done,
@@ -64,6 +65,7 @@ module decision_order (
         .frame_take       (),
         .frame_release    (),
         .in_frame         (in_frame),
+        .in_discard       (in_discard),
         .abandon          (),
         .drop_length      (drop_length),
         .drop_abandon     (drop_abandon),
@@ -130,6 +132,11 @@ module decision_order (
         if (!started) begin
             assume (!rst_n);
         end
+    end
+
+    // A discard run is part of a frame in progress, as in the input buffer.
+    always @(*) begin
+        assume (!in_discard || in_frame);
     end
 
     // WRITES AFTER SYMBOL 161

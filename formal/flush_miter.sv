@@ -12,6 +12,7 @@ module flush_miter (
     input wire        out_ready,
     input wire        frame_ready,
     input wire        in_frame,
+    input wire        in_discard,
     input wire        drop_length,
     input wire        drop_abandon,
     input wire [2:0]  cnu_done,
@@ -61,6 +62,7 @@ module flush_miter (
         .out_ready        (out_ready),
         .frame_ready      (frame_ready),
         .in_frame         (in_frame),
+        .in_discard       (in_discard),
         .drop_length      (drop_length),
         .drop_abandon     (drop_abandon),
         .cnu_done         (cnu_done),
@@ -109,6 +111,7 @@ module flush_miter (
         .out_ready        (out_ready),
         .frame_ready      (frame_ready),
         .in_frame         (in_frame),
+        .in_discard       (in_discard),
         .drop_length      (drop_length),
         .drop_abandon     (drop_abandon),
         .cnu_done         (cnu_done),
@@ -155,6 +158,11 @@ module flush_miter (
         if (!started) begin
             assume (!rst_n);
         end
+    end
+
+    // A discard run is part of a frame in progress, as in the input buffer.
+    always @(*) begin
+        assume (!in_discard || in_frame);
     end
 
     // FLUSH HOLDS UNTIL RESET

@@ -56,6 +56,7 @@ module ldpc_core (
     wire        frame_take;
     wire        frame_release;
     wire        in_frame;
+    wire        in_discard;
     wire        abandon;
     wire        drop_length;
     wire        drop_abandon;
@@ -128,6 +129,7 @@ module ldpc_core (
         .frame_take       (frame_take),
         .frame_release    (frame_release),
         .in_frame         (in_frame),
+        .in_discard       (in_discard),
         .abandon          (abandon),
         .drop_length      (drop_length),
         .drop_abandon     (drop_abandon),
@@ -165,6 +167,7 @@ module ldpc_core (
         .chan_rd_addr  (chan_rd_addr),
         .chan_rd_data  (chan_rd_data),
         .in_frame      (in_frame),
+        .in_discard    (in_discard),
         .abandon       (abandon),
         .drop_length   (drop_length),
         .drop_abandon  (drop_abandon),

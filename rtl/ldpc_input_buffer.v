@@ -18,6 +18,7 @@ module ldpc_input_buffer (
     output wire [47:0] chan_rd_data,
 
     output wire        in_frame,
+    output wire        in_discard,
     input  wire        abandon,
     output wire        drop_length,
     output wire        drop_abandon,
@@ -173,6 +174,7 @@ module ldpc_input_buffer (
     // before the first channel read, which comes two or more cycles after the take.
     assign frame_ready = wait_q[0] | wait_q[1];
     assign in_frame = partial_q | discard_q;
+    assign in_discard = discard_q;
     assign drop_length = drop_length_q;
 
     // DROPS BY ABANDON

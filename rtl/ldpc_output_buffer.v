@@ -64,7 +64,8 @@ module ldpc_output_buffer (
     // SERIALIZER CONTROL
     // A copy is taken only into an empty serializer, so a frame being sent
     // is never overwritten. A flush wins over a copy in the same cycle, and
-    // only a frame already in the serializer counts as dropped.
+    // only a frame already in the serializer counts as dropped, unless its
+    // last beat is taken on the flush edge, which completes it.
     assign take = copy & !full_q & !flush;
     assign beat = full_q & out_ready;
 
@@ -75,7 +76,7 @@ module ldpc_output_buffer (
             last_q    <= 1'b0;
             dropped_q <= 1'b0;
         end else begin
-            dropped_q <= flush & full_q;
+            dropped_q <= flush & full_q & ~(last_q & out_ready);
             if (flush) begin
                 full_q <= 1'b0;
                 beat_q <= 4'd0;

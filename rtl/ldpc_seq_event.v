@@ -7,6 +7,7 @@ module ldpc_seq_event #(
     input  wire [1:0] add,        // events this cycle
     output wire       pulse,
     output wire       pending,
+    output wire       queued,     // events not yet started
     output wire       almost_full
 );
 
@@ -40,6 +41,7 @@ module ldpc_seq_event #(
 
     assign pulse = pulse_q;
     assign pending = (count_q != {WIDTH{1'b0}}) || (phase_q != 2'd0);
+    assign queued = (count_q != {WIDTH{1'b0}});
     assign almost_full = (count_q >= MAXIMUM - 3);
 
 endmodule

@@ -30,6 +30,7 @@ module ldpc_sequencer (
     output wire       frame_take,
     output wire       frame_release,
     input  wire       in_frame,
+    input  wire       in_discard,
     output wire       abandon,
     input  wire       drop_length,
     input  wire       drop_abandon,
@@ -80,6 +81,7 @@ module ldpc_sequencer (
     reg flush_q;
     reg flush_seen_q;
     reg bist_start_q;
+    reg port_enable_q;
 
     // The request history resets to 1, so a request held high through a reset or power-up is not a new one.
     always @(posedge clk or negedge rst_n) begin
@@ -262,7 +264,9 @@ module ldpc_sequencer (
     reg        bist_fail_q;
     reg        bist_refused_q;
 
-    wire nothing_held = !in_frame && !frame_ready && decoder_idle && can_copy && !out_valid && !abandon_q && (settle_q == 2'd0);
+    // BIST starts only on an open port with no drain or flush.
+    wire nothing_held = !in_frame && !frame_ready && decoder_idle && can_copy && !out_valid && !abandon_q && (settle_q == 2'd0)
+                        && port_enable_q && !drain_q && !flush_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -332,7 +336,7 @@ module ldpc_sequencer (
     // EVENTS
     wire frame_done_pending;
     wire length_pending;
-    wire length_full;
+    wire length_queued;
     wire power_pending;
 
     ldpc_seq_event #(.WIDTH(3)) u_frame_done (
@@ -341,6 +345,7 @@ module ldpc_sequencer (
         .add         ({1'b0, copy_q}),
         .pulse       (sts_frame_done),
         .pending     (frame_done_pending),
+        .queued      (),
         .almost_full ()
     );
 
@@ -350,7 +355,8 @@ module ldpc_sequencer (
         .add         ({1'b0, drop_length}),
         .pulse       (sts_drop_length),
         .pending     (length_pending),
-        .almost_full (length_full)
+        .queued      (length_queued),
+        .almost_full ()
     );
 
     wire [1:0] power_drops = {1'b0, drop_abandon} + {1'b0, out_dropped} + {1'b0, drop_frame_q};
@@ -361,14 +367,13 @@ module ldpc_sequencer (
         .add         (power_drops),
         .pulse       (sts_drop_power),
         .pending     (power_pending),
+        .queued      (),
         .almost_full ()
     );
 
     // INPUT PORT
     // The port enable passes a flop, so that no input reaches in_ready through logic. That cycle of delay is safe:
     // the enable rises only after isolation is released and falls only on the edge that stops the decoder clock.
-    reg port_enable_q;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_enable_q <= 1'b0;
@@ -377,9 +382,25 @@ module ldpc_sequencer (
         end
     end
 
-    // Under drain the port closes right after the in_last of the frame in progress. A full length-drop counter also
-    // holds it, so no drop goes unreported.
-    assign accept = port_enable_q & port_open_q & ~flush_q & (~drain_q | in_frame) & ~length_full;
+    // A short frame's drop holds the port from the cycle after its in_last until that drop's pulse has been sent, so
+    // short frames back to back cannot outrun the count. A long frame's drop comes inside its frame, whose discard run
+    // keeps the port open. The first cycle is held by the drop flag itself (drop_length with no frame in progress),
+    // the rest by length_hold_q while the drop is queued or its pulse is high.
+    reg length_hold_q;
+    wire short_drop = drop_length & ~in_frame;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            length_hold_q <= 1'b0;
+        end else begin
+            length_hold_q <= short_drop | (length_hold_q & (length_queued | sts_drop_length));
+        end
+    end
+
+    wire length_hold = short_drop | (length_hold_q & (length_queued | sts_drop_length));
+
+    // Under drain the port closes right after the in_last of the frame in progress.
+    assign accept = port_enable_q & port_open_q & ~flush_q & (~drain_q | in_frame) & ~length_hold;
 
     // STATUS
     reg busy_q;
@@ -394,7 +415,7 @@ module ldpc_sequencer (
                     | (bist_state_q != B_IDLE) | mbist_busy
                     | abandon_q | (settle_q != 2'd0) | drop_length | drop_abandon | out_dropped
                     | frame_done_pending | length_pending | power_pending;
-            stream_wait_q <= drain_q & ((in_frame & ~in_valid) | (out_valid & ~out_ready) | (state_q == D_HANDOVER & ~can_copy));
+            stream_wait_q <= drain_q & ((in_frame & ~in_valid) | in_discard | (out_valid & ~out_ready));
         end
     end
 

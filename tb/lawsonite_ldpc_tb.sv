@@ -460,6 +460,37 @@ module lawsonite_ldpc_tb;
     data_before = {out_data, out_status};
   end
 
+  // LENGTH-DROP HOLD
+  // While hold_watch is set, in_ready is low on the four samples after the in_last of a short frame and high on the
+  // fifth, and high within a frame from beat 1 to beat 180 and through a discard run. The bench counts the beats of
+  // the frame in progress from its own transfers (hold_beats goes past 179 in a discard run).
+  bit          hold_watch = 1'b0;
+  int          hold_beats = 0;
+  int          hold_left = 0;
+  bit          hold_reopen = 1'b0;
+
+  always @(posedge strobe) begin
+    if (hold_watch) begin
+      if (hold_left > 0) begin
+        if (in_ready) fail($sformatf("in_ready high %0d cycles after the in_last of a short frame", 5 - hold_left));
+        hold_left--;
+        hold_reopen = (hold_left == 0);
+      end else if (hold_reopen) begin
+        if (!in_ready) fail("in_ready still low 5 cycles after the in_last of a short frame");
+        hold_reopen = 1'b0;
+      end
+      if (hold_beats > 0 && !in_ready) fail($sformatf("in_ready low after beat %0d of a frame", hold_beats));
+      if (in_valid && in_ready) begin
+        if (in_last && hold_beats < BEATS_IN - 1) hold_left = 4;
+        hold_beats = in_last ? 0 : hold_beats + 1;
+      end
+    end else begin
+      hold_beats = 0;
+      hold_left = 0;
+      hold_reopen = 1'b0;
+    end
+  end
+
   // Random consumer back-pressure
   always @(negedge clk) begin
     if (out_ready_random) begin
@@ -2410,6 +2441,290 @@ module lawsonite_ldpc_tb;
     check_idle_status("end of irq_uncorrected run");
   endtask
 
+  // RUN: LENGTH HOLD
+  // One-beat frames back to back, then a whole frame at full rate. Each short frame holds the port until its drop
+  // has been reported, so DROPS counts every one of them, and the port stays open through the frame after them.
+  task automatic run_length_hold();
+    int counts [0:2];
+    int good;
+    counts = '{16, 17, 40};
+    reset_and_power_up();
+    check_reset_values("after reset");
+    good = quick_frame(CLEAN, 0);
+    if (good < 0) fatal("no clean frame settles within 3 iterations");
+    write_limit(3);
+
+    hold_watch = 1'b1;
+    foreach (counts[i]) begin
+      for (int n = 0; n < counts[i]; n++) send_range(CONV, 0, 0, 0, 0);
+      length_drops += counts[i];
+      expect_frame(CLEAN, good);
+      send_frame(CLEAN, good);
+      wait_outputs(decode_cycles(3), $sformatf("frame after %0d one-beat frames", counts[i]));
+      wait_idle(1000);
+      check_counters($sformatf("after %0d one-beat frames", counts[i]));
+    end
+    hold_watch = 1'b0;
+    check_irq(6'h11, 6'h3F, "frames done and length drops");
+    check_idle_status("end of length hold run");
+  endtask
+
+  // RUN: DISCARD WAIT
+  // 180 beats without in_last, then beats at full rate and never in_last, with pwr_req rising in the discard run.
+  // Every cycle of the run counts against PD_TIMEOUT, also while beats arrive, so pwr_ack follows the timeout by a
+  // fixed number of cycles, and one more cycle of timeout is one more cycle to pwr_ack. The flush ends the run and
+  // counts no power drop, since the frame is already a length drop.
+  bit          discard_on = 1'b0;
+
+  task automatic discard_source();
+    int beat;
+    beat = 0;
+    while (discard_on) begin
+      in_valid = 1'b1;
+      in_data = llr_beat(CONV, 0, beat % BEATS_IN);
+      in_last = 1'b0;
+      @(negedge clk);
+      beat++;
+    end
+    in_valid = 1'b0;
+  endtask
+
+  task automatic run_discard_wait();
+    int     timeouts [0:1];
+    int     waited [0:1];
+    int     good;
+    int     extra;
+    longint start;
+    timeouts = '{14, 30};
+    reset_and_power_up();
+    check_reset_values("after reset");
+    good = quick_frame(CLEAN, 0);
+    if (good < 0) fatal("no clean frame settles within 3 iterations");
+    write_limit(3);
+
+    foreach (timeouts[i]) begin
+      axi_write(REG_PD_TIMEOUT, timeouts[i]);
+      axi_write(REG_IRQ_STATUS, IRQ_ALL);
+      send_range(CONV, 0, 0, BEATS_IN - 1, -1);
+      length_drops++;
+      discard_on = 1'b1;
+      fork
+        discard_source();
+      join_none
+      repeat (20) @(negedge clk);
+      pwr_req = 1'b1;
+      start = cycle;
+      do @(posedge strobe); while (!pwr_ack && cycle - start < timeouts[i] + 40);
+      waited[i] = cycle - start;
+      @(negedge clk);
+      discard_on = 1'b0;
+      $display("discard run at PD_TIMEOUT %0d: pwr_ack %0d cycles after pwr_req", timeouts[i], waited[i]);
+      if (!pwr_ack) begin
+        fail($sformatf("pwr_ack low %0d cycles after pwr_req with a discard run going on and PD_TIMEOUT %0d",
+                       waited[i], timeouts[i]));
+        wait_ack(1'b1, 10000, "the discard beats stopped", extra);
+      end
+      timeout_seen = 1'b1;
+      check_off_status("after the flush of a discard run");
+      check_irq(6'h18, 6'h3F, "drain timeout and the length drop");
+      check_counters("after the flush of a discard run");
+      power_up("after the flush of a discard run");
+    end
+    if (waited[1] - waited[0] != timeouts[1] - timeouts[0]) begin
+      fail($sformatf("pwr_ack %0d and %0d cycles after pwr_req at PD_TIMEOUT %0d and %0d: not every discard cycle counted",
+                     waited[0], waited[1], timeouts[0], timeouts[1]));
+    end
+
+    expect_frame(CLEAN, good);
+    send_frame(CLEAN, good);
+    wait_outputs(decode_cycles(3), "frame after the flushed discard runs");
+    wait_idle(1000);
+    check_counters("end of discard wait run");
+    check_idle_status("end of discard wait run");
+  endtask
+
+  // RUN: BIST DRAIN
+  // pwr_req rises on the idle decoder and a BIST_CTRL write of 1 lands 2 or 4 clk edges later. The decoder sees the
+  // drain before it checks, so it refuses, and power-down follows at once rather than after a march.
+  localparam int REFUSED_POWER_DOWN = 40;
+
+  task automatic run_bist_drain();
+    int     offsets [0:1];
+    int     waited;
+    int     extra;
+    longint requested;
+    longint landed;
+    offsets = '{2, 4};
+    reset_and_power_up();
+    check_reset_values("after reset");
+
+    foreach (offsets[i]) begin
+      wait_idle(1000);
+      axi_write(REG_IRQ_STATUS, IRQ_ALL);
+      // From just after an aclk edge the write's handshakes take the next aclk edge and the write lands on the one
+      // after, 4 clk edges on.
+      aclk_tick();
+      fork
+        axi_write(REG_BIST_CTRL, 32'h1);
+        begin
+          repeat (4 - offsets[i]) @(negedge clk);
+          pwr_req = 1'b1;
+          requested = cycle;
+        end
+        begin
+          do @(posedge strobe); while (!s_axi_bvalid);
+          landed = cycle;
+        end
+      join
+      bist_done_flag = 1'b0;
+      bist_fail_flag = 1'b0;
+      bist_refused_flag = 1'b1;
+      if (landed - requested != offsets[i]) begin
+        fail($sformatf("BIST_CTRL write landed %0d clk edges after pwr_req rose, expected %0d", landed - requested, offsets[i]));
+      end
+      waited = 0;
+      while (!pwr_ack && cycle - requested < REFUSED_POWER_DOWN) @(posedge strobe);
+      waited = cycle - requested;
+      @(negedge clk);
+      $display("BIST request %0d clk edges after pwr_req: pwr_ack %0d cycles after pwr_req", offsets[i], waited);
+      if (!pwr_ack) begin
+        fail($sformatf("pwr_ack low %0d cycles after pwr_req with a BIST request 2 to 4 edges behind it", waited));
+        wait_ack(1'b1, BIST_LIMIT, "BIST request at power-down", extra);
+      end
+      check_off_status("BIST request at power-down");
+      check_irq(6'h04, 6'h3F, "BIST refused at power-down");
+      power_up("after the refused BIST request");
+    end
+
+    axi_write(REG_IRQ_STATUS, IRQ_ALL);
+    idle_bist("after the refusals at power-down");
+    check_irq(6'h02, 6'h3F, "BIST done after the refusals");
+  endtask
+
+  // RUN: FLUSH LAST
+  // The last beat of a frame waits with out_ready low when pwr_req rises, and PD_TIMEOUT is 36. A first drain with
+  // out_ready held low cuts the frame and finds the last edge that offers the beat, at which the decoder acts on
+  // the flush. Two more drains raise out_ready on that edge alone and on the edge before it alone. Each time the
+  // beat must be taken and the frame complete, with no power drop counted.
+  task automatic run_flush_last();
+    int     quick;
+    int     waited;
+    int     edge_offset;
+    longint start;
+    longint last_valid;
+    bit     delivered;
+    reset_and_power_up();
+    check_reset_values("after reset");
+    quick = quick_frame(CLEAN, 0);
+    if (quick < 0) fatal("no clean frame settles within 3 iterations");
+    write_limit(3);
+    axi_write(REG_PD_TIMEOUT, 36);
+
+    edge_offset = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      axi_write(REG_IRQ_STATUS, IRQ_ALL);
+      expect_frame(CLEAN, quick);
+      send_frame(CLEAN, quick);
+      wait (out_beat_index == BEATS_OUT - 1);
+      @(negedge clk);
+      out_ready = 1'b0;
+      outputs_may_vanish = 1'b1;
+      repeat (10) @(negedge clk);
+      if (!out_valid || !out_last) fail("last output beat not offered before pwr_req");
+      pwr_req = 1'b1;
+      start = cycle;
+      last_valid = -1;
+      fork
+        while (!pwr_ack && cycle - start < 36 + 200) begin
+          @(posedge strobe);
+          if (out_valid) last_valid = cycle;
+        end
+        if (pass > 0) begin
+          while (cycle < start + edge_offset - (pass - 1)) @(negedge clk);
+          out_ready = 1'b1;
+          @(negedge clk);
+          out_ready = 1'b0;
+        end
+      join
+      @(negedge clk);
+      if (!pwr_ack) wait_ack(1'b1, 1000, "flush against out_last", waited);
+      timeout_seen = 1'b1;
+      delivered = (queue_head == queue_tail);
+      if (pass == 0) begin
+        edge_offset = int'(last_valid - start);
+        $display("flush against out_last: the last beat is offered up to the edge %0d cycles after pwr_req", edge_offset + 1);
+        if (delivered) fail("frame delivered with out_ready held low through the drain");
+      end else begin
+        $display("flush against out_last: out_ready high on the edge %0d cycles after pwr_req, frame %0s",
+                 edge_offset + 2 - pass, delivered ? "delivered" : "cut");
+        if (!delivered) fail($sformatf("last beat not taken with out_ready high on the edge %0d cycles after pwr_req",
+                                       edge_offset + 2 - pass));
+      end
+      if (!delivered) begin
+        drop_expected_head();
+        power_drops++;
+      end
+      out_ready = 1'b1;
+      outputs_may_vanish = 1'b0;
+      check_irq(delivered ? 6'h09 : 6'h19, 6'h3F, delivered ? "frame delivered whole against the flush: no drop"
+                                                              : "frame cut by the flush: one drop");
+      check_counters(delivered ? "frame delivered whole against the flush" : "frame cut by the flush");
+      check_off_status("after the flush against out_last");
+      power_up("after the flush against out_last");
+    end
+  endtask
+
+  // RUN: HANDOVER WAIT
+  // Frame A waits in the serializer and frame B, decoded, for the hand-over, with out_ready low. out_ready then goes
+  // high for good as pwr_req rises. Nothing blocks the drain on a stream partner, so no cycle counts against
+  // PD_TIMEOUT, even at 0. Both frames are sent and no timeout is reported.
+  task automatic run_handover_wait();
+    int timeouts [0:3];
+    int waited;
+    int left;
+    timeouts = '{0, 4, 8, 12};
+    reset_and_power_up();
+    check_reset_values("after reset");
+
+    foreach (timeouts[i]) begin
+      axi_write(REG_PD_TIMEOUT, timeouts[i]);
+      axi_write(REG_IRQ_STATUS, IRQ_ALL);
+      @(negedge clk);
+      out_ready = 1'b0;
+      expect_frame(CLEAN, 0);
+      expect_frame(CLEAN, 1);
+      send_frame(CLEAN, 0);
+      send_frame(CLEAN, 1);
+      repeat (decode_cycles(1)) @(negedge clk);
+      if (!out_valid) fail("frame A not offered to the stalled consumer");
+      out_ready = 1'b1;
+      pwr_req = 1'b1;
+      wait_ack(1'b1, 200, "frame waiting for the hand-over", waited);
+      $display("hand-over wait at PD_TIMEOUT %0d: pwr_ack %0d cycles after pwr_req", timeouts[i], waited);
+      left = queue_tail - queue_head;
+      if (left != 0) begin
+        fail($sformatf("%0d of 2 frames lost at PD_TIMEOUT %0d with the consumer taking every beat", left, timeouts[i]));
+        // A frame that never reached the output was dropped at the hand-over, before FRAMES counts it.
+        outputs_may_vanish = 1'b1;
+        repeat (left) begin
+          if (queue_first[queue_head] >= 0) begin
+            drop_expected_head();
+          end else begin
+            queue_head++;
+            out_beat_index = 0;
+          end
+        end
+        power_drops += left;
+        timeout_seen = 1'b1;
+      end
+      check_irq(6'h01, 6'h3F, "both frames sent, no timeout and no drop");
+      check_counters("after the drain behind a hand-over");
+      check_off_status("after the drain behind a hand-over");
+      outputs_may_vanish = 1'b0;
+      power_up("after the drain behind a hand-over");
+    end
+  endtask
+
   // A run may hold a second test (+then=NAME). It starts as every test does, from both resets and a power-up,
   // with the bench's own account taken back to the reset values.
   task automatic prepare_next_test();
@@ -2450,6 +2765,11 @@ module lawsonite_ldpc_tb;
       "uncorrected":     return 200000;
       "limit_zero":      return 120000;
       "irq_uncorrected": return 60000;
+      "length_hold":     return 40000;
+      "discard_wait":    return 40000;
+      "bist_drain":      return 40000;
+      "flush_last":      return 40000;
+      "handover_wait":   return 40000;
       default:           return 0;
     endcase
   endfunction
@@ -2468,6 +2788,11 @@ module lawsonite_ldpc_tb;
       "uncorrected":     run_uncorrected();
       "limit_zero":      run_limit_zero();
       "irq_uncorrected": run_irq_uncorrected();
+      "length_hold":     run_length_hold();
+      "discard_wait":    run_discard_wait();
+      "bist_drain":      run_bist_drain();
+      "flush_last":      run_flush_last();
+      "handover_wait":   run_handover_wait();
       default:           ;
     endcase
   endtask

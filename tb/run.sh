@@ -1,17 +1,19 @@
 #!/bin/bash
-# Usage: tb/run.sh [-s verilator|icarus] [-b BUILD_DIR] [TEST|+PLUSARGS ...]
+# Usage: tb/run.sh [-s verilator|icarus] [-b BUILD_DIR] [-r RTL_DIR] [TEST|+PLUSARGS ...]
 # A test name runs every entry of the bench's plusargs list in design.json that names it (as +test=TEST or,
 # for a run's second test, +then=TEST), or +test=TEST alone if none does. An argument starting with + is the
-# whole plusargs of one run.
+# whole plusargs of one run. -r builds the bench on another copy of rtl/ (the same file names).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 simulator=verilator
 build=/var/cache/lawsonite/tb
-while getopts "s:b:" option; do
+rtl_dir=rtl
+while getopts "s:b:r:" option; do
   case $option in
     s) simulator=$OPTARG ;;
     b) build=$OPTARG ;;
+    r) rtl_dir=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -21,6 +23,7 @@ mkdir -p "$build"
 # SOURCES
 cd "$root"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+rtl=("${rtl[@]/#rtl\//$rtl_dir/}")
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=(sim/sram/ldpc_sram_models.sv "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 bench=tb/lawsonite_ldpc_tb.sv
@@ -69,12 +72,12 @@ done
 case $simulator in
   verilator)
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
-      --timescale 1ns/1ps -Irtl --top-module lawsonite_ldpc_tb --Mdir "$build/verilator" -o bench \
+      --timescale 1ns/1ps -I"$rtl_dir" --top-module lawsonite_ldpc_tb --Mdir "$build/verilator" -o bench \
       "${models[@]}" "$bench" "${rtl[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     command=("$build/verilator/bench")
     ;;
   icarus)
-    iverilog -g2012 -gno-specify -DFUNCTIONAL -Irtl -s lawsonite_ldpc_tb -o "$build/bench.vvp" \
+    iverilog -g2012 -gno-specify -DFUNCTIONAL -I"$rtl_dir" -s lawsonite_ldpc_tb -o "$build/bench.vvp" \
       "${models[@]}" "$bench" "${rtl[@]}" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     command=(vvp -n "$build/bench.vvp")
     ;;

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Usage: run.sh [build directory]. SIMULATOR=icarus runs the same tests in Icarus Verilog.
+# Usage: run.sh [build directory]. SIMULATOR=icarus runs the same tests in Icarus Verilog, and RTL_DIR builds them
+# on another copy of rtl/.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -7,7 +8,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${1:-$root/build/unit/core}
 simulator=${SIMULATOR:-verilator}
 cases=$root/tests/cases
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 
 passed=0
 failed=0
@@ -106,6 +107,11 @@ if build_bench core tb_core "$here/tb_core.sv" "$rtl/ldpc_core.v"; then
     run_test core bist_held +test=bist_held +cases="$cases" +case=conv
     run_test core bist_refused +test=bist_refused +cases="$cases" +case=conv
     run_test core bist_fault +test=bist_fault +cases="$cases" +case=conv
+    run_test core length_hold +test=length_hold +cases="$cases" +case=conv
+    run_test core discard_wait +test=discard_wait +cases="$cases" +case=conv
+    run_test core bist_drain +test=bist_drain +cases="$cases" +case=conv
+    run_test core flush_last +test=flush_last +cases="$cases" +case=conv
+    run_test core handover_wait +test=handover_wait +cases="$cases" +case=conv
 else
     tail -20 "$build/core/build.log"
     echo "FAIL core: build"

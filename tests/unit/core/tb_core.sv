@@ -75,6 +75,7 @@ module tb_core;
     integer in_gap = 10;          // percent of cycles without a beat offered
     integer out_stall = 10;       // percent of cycles with out_ready low
     bit     sink_hold = 1'b0;     // out_ready forced low
+    bit     sink_direct = 1'b0;   // out_ready driven by the scenario
 
     always @(posedge clk) cycle <= cycle + 1;
 
@@ -226,7 +227,7 @@ module tb_core;
     always @(posedge clk) begin
         if (!rst_n || sink_hold) begin
             out_ready <= 1'b0;
-        end else begin
+        end else if (!sink_direct) begin
             out_ready <= (($urandom(sink_seed) % 100) >= out_stall);
         end
     end
@@ -315,6 +316,57 @@ module tb_core;
                 claimed_idle = 1'b0;
             end
             if (quiet > 4 && !sts_busy) claimed_idle = 1'b1;
+        end
+    end
+
+    // STREAM RULES
+    // The bench follows the input frame from its own transfers. frame_beats counts the beats of the frame in
+    // progress and goes past 179 in a discard run. After a flush has abandoned a frame the scenario clears it.
+    integer frame_beats = 0;
+    bit     drain_seen = 1'b0;        // cfg_drain as the core sampled it on the last edge
+    bit     wait_model = 1'b0;        // compare sts_stream_wait with the bench's condition
+    bit     wait_due = 1'b0;
+    bit     wait_expected = 1'b0;
+    integer wait_cycles = 0;          // cycles with sts_stream_wait high
+    bit     hold_watch = 1'b0;        // check in_ready around short frames and within frames
+    integer hold_left = 0;            // edges at which in_ready must still be low
+    bit     hold_reopen = 1'b0;
+
+    // sts_stream_wait is a flop on the condition of the cycle before, which reads cfg_drain through its own flop.
+    // A short frame shuts the port on the four cycles after its in_last, and it opens again on the fifth.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            frame_beats = 0;
+            drain_seen = 1'b0;
+            wait_due = 1'b0;
+            hold_left = 0;
+            hold_reopen = 1'b0;
+        end else begin
+            if (wait_model && wait_due && sts_stream_wait !== wait_expected) begin
+                $display("ERROR sts_stream_wait %b, expected %b from the cycle before (cycle %0d)", sts_stream_wait, wait_expected, cycle);
+                errors = errors + 1;
+            end
+            wait_due = wait_model;
+            wait_expected = drain_seen && ((frame_beats > 0 && frame_beats < 180 && !in_valid) || frame_beats >= 180
+                                           || (out_valid && !out_ready));
+            drain_seen = cfg_drain;
+            if (sts_stream_wait) wait_cycles = wait_cycles + 1;
+
+            if (hold_watch) begin
+                if (hold_left > 0) begin
+                    check(!in_ready, $sformatf("in_ready high %0d cycles after the in_last of a short frame", 5 - hold_left));
+                    hold_left = hold_left - 1;
+                    hold_reopen = (hold_left == 0);
+                end else if (hold_reopen) begin
+                    check(in_ready, "in_ready still low 5 cycles after the in_last of a short frame");
+                    hold_reopen = 1'b0;
+                end
+                if (frame_beats > 0) check(in_ready, $sformatf("in_ready low after beat %0d of a frame", frame_beats));
+            end
+            if (in_valid && in_ready) begin
+                if (in_last && frame_beats < 179) hold_left = 4;
+                frame_beats = in_last ? 0 : frame_beats + 1;
+            end
         end
     end
 
@@ -702,6 +754,195 @@ module tb_core;
         check(first_pass_cycles <= 254, "first pass over 254 cycles");
     endtask
 
+    // One-beat frames back to back, 16 to 40 of them, each followed by a whole frame at full rate. Each short frame
+    // holds the port until its drop has been reported, so the drops cannot outrun the count, and the port stays
+    // open through the whole frame after them.
+    task scenario_length_hold();
+        integer drops;
+        in_gap = 0;
+        out_stall = 0;
+        hold_watch = 1'b1;
+        for (int count = 16; count <= 40; count++) begin
+            drops = drop_length_count;
+            repeat (count) send_case_beats(1, 1, 1);
+            send_case(0);
+            wait_outputs(20000);
+            wait_idle(1000);
+            check(drop_length_count == drops + count,
+                  $sformatf("%0d length drops after %0d one-beat frames", drop_length_count - drops, count));
+            if (errors != 0) begin
+                $display("INFO length hold: stopped at %0d one-beat frames", count);
+                break;
+            end
+        end
+        hold_watch = 1'b0;
+        $display("INFO length hold: %0d frames out, %0d length drops", frames_out, drop_length_count);
+    endtask
+
+    // A frame of 180 beats without in_last, then beats at full rate and never in_last. Under drain every cycle of
+    // the discard run is a stream wait. The bench stands in for the power sequencer and raises the flush after 14
+    // counted cycles, which must end the run without a power drop, since the frame is already a length drop.
+    task scenario_discard_wait();
+        integer start;
+        bit     stop;
+        in_gap = 0;
+        wait_model = 1'b1;
+        send_case_beats(0, 180, 0);
+        check(frame_beats == 180, "no discard run after 180 beats without in_last");
+        stop = 1'b0;
+        fork
+            while (!stop) begin
+                in_valid = 1'b1;
+                in_data = case_llr[1][beats_sent % 180];
+                in_last = 1'b0;
+                step();
+            end
+        join_none
+        idle(20);
+        wait_cycles = 0;
+        cfg_drain = 1'b1;
+        start = cycle;
+        while (wait_cycles < 14 && cycle - start < 100) step();
+        check(wait_cycles == 14 && cycle - start == 16,
+              $sformatf("%0d stream-wait cycles in the first %0d cycles of a discard run under drain, expected 14 in 16",
+                        wait_cycles, cycle - start));
+        wait_model = 1'b0;
+        cfg_flush = 1'b1;
+        idle(4);
+        check(!in_ready, "in_ready high after the flush");
+        stop = 1'b1;
+        step();
+        in_valid = 1'b0;
+        wait_idle(1000);
+        check(drop_length_count == 1 && drop_power_count == 0,
+              $sformatf("%0d length and %0d power drops, expected 1 and 0", drop_length_count, drop_power_count));
+        cfg_flush = 1'b0;
+        cfg_drain = 1'b0;
+        frame_beats = 0;
+        idle(4);
+        // The next frame decodes only if the flush has ended the discard run.
+        send_case(2);
+        wait_outputs(20000);
+        wait_idle(1000);
+        check(frame_done_count == 1, "frame after the flushed discard run not decoded");
+    endtask
+
+    // BIST is refused during a drain and with the port disabled, however soon the request follows them. A flush
+    // comes only during a drain, so the drain covers it.
+    task scenario_bist_drain();
+        integer start;
+        integer cycles;
+        string  cause;
+        for (int mode = 0; mode < 2; mode++) begin
+            for (int delay = 0; delay <= 6; delay++) begin
+                wait_idle(1000);
+                if (mode == 0) begin
+                    cfg_drain = 1'b1;
+                    cause = "cfg_drain";
+                end else begin
+                    cfg_port_enable = 1'b0;
+                    cause = "cfg_port_enable falling";
+                end
+                idle(delay);
+                bist_start = 1'b1;
+                start = cycle;
+                step();
+                while (!bist_busy && !bist_refused && cycle - start < 20) step();
+                check(bist_refused && !bist_busy && !bist_done,
+                      $sformatf("BIST request %0d cycles after %0s: busy %b refused %b, expected a refusal", delay, cause,
+                                bist_busy, bist_refused));
+                check(cycle - start <= 5, $sformatf("BIST request not answered within 4 cycles of the edge that saw it (%0s)", cause));
+                // A test that did start must end before the next request.
+                while (bist_busy) step();
+                bist_start = 1'b0;
+                cfg_drain = 1'b0;
+                cfg_port_enable = 1'b1;
+                idle(3);
+                check(in_ready, $sformatf("port not open again after a request %0d cycles after %0s", delay, cause));
+            end
+        end
+        run_bist(cycles);
+        check(bist_done && !bist_fail && !bist_refused, "BIST on the idle open port did not pass");
+        send_case(0);
+        wait_outputs(20000);
+        wait_idle(1000);
+        check(frame_done_count == 1 && drop_power_count == 0, "frame after the refused requests not decoded");
+    endtask
+
+    // The last beat of a frame waits under drain, cfg_flush is high from edge F, and out_ready is high on edge
+    // F + 1, F + 2 or F + 3 alone. The core acts on the flush at F + 2, and a beat taken on that edge is delivered,
+    // which completes the frame without a drop. At F + 3 the frame has been cut and counts once as a power drop.
+    task scenario_flush_last();
+        integer drops;
+        integer frames;
+        sink_direct = 1'b1;
+        in_gap = 0;
+        for (int offset = 1; offset <= 3; offset++) begin
+            out_ready = 1'b0;
+            send_case(offset - 1);
+            while (!out_valid) step();
+            out_ready = 1'b1;
+            while (out_beat != 14) step();
+            out_ready = 1'b0;
+            cfg_drain = 1'b1;
+            idle(4);
+            check(out_valid && out_last, "last beat not offered before the flush");
+            drops = drop_power_count;
+            frames = frames_out;
+            cfg_flush = 1'b1;
+            idle(offset);
+            out_ready = 1'b1;
+            step();
+            out_ready = 1'b0;
+            wait_idle(1000);
+            if (offset < 3) begin
+                check(frames_out == frames + 1 && drop_power_count == drops,
+                      $sformatf("last beat taken on edge F + %0d: %0d frames delivered and %0d power drops, expected 1 and 0",
+                                offset, frames_out - frames, drop_power_count - drops));
+            end else begin
+                check(frames_out == frames && drop_power_count == drops + 1,
+                      $sformatf("out_ready on edge F + 3 only: %0d frames delivered and %0d power drops, expected 0 and 1",
+                                frames_out - frames, drop_power_count - drops));
+                expected_data.delete();
+                expected_status.delete();
+                out_beat = 0;
+            end
+            cfg_flush = 1'b0;
+            cfg_drain = 1'b0;
+            idle(4);
+        end
+        sink_direct = 1'b0;
+        $display("INFO flush against out_last: %0d frames delivered, %0d power drops", frames_out, drop_power_count);
+    endtask
+
+    // Frame 0 waits in the serializer and frame 1 for the hand-over. The drain starts as the consumer begins to
+    // take a beat on every cycle, so nothing blocks the drain and sts_stream_wait stays low.
+    task scenario_handover_wait();
+        integer start;
+        sink_direct = 1'b1;
+        out_ready = 1'b0;
+        in_gap = 0;
+        send_case(0);
+        send_case(1);
+        start = cycle;
+        while (!out_valid && cycle - start < 20000) step();
+        while (dut.u_sequencer.state_q != 3'd5 && cycle - start < 20000) step();
+        idle(20);
+        check(out_valid && dut.u_sequencer.state_q == 3'd5, "frame 1 not waiting for the hand-over");
+        wait_model = 1'b1;
+        wait_cycles = 0;
+        cfg_drain = 1'b1;
+        out_ready = 1'b1;
+        wait_outputs(1000);
+        wait_idle(1000);
+        check(wait_cycles == 0, $sformatf("sts_stream_wait high for %0d cycles while the consumer took every beat", wait_cycles));
+        check(frames_out == 2 && drop_power_count == 0, $sformatf("%0d frames out and %0d power drops, expected 2 and 0",
+                                                                 frames_out, drop_power_count));
+        wait_model = 1'b0;
+        cfg_drain = 1'b0;
+        sink_direct = 1'b0;
+    endtask
+
     initial begin
         reg [8*256-1:0] folder;
         reg [8*32-1:0] only;
@@ -724,6 +965,11 @@ module tb_core;
             "flush_decoding": scenario_flush_decoding();
             "reset_mid":    scenario_reset_mid();
             "measure":      scenario_measure();
+            "length_hold":  scenario_length_hold();
+            "discard_wait": scenario_discard_wait();
+            "bist_drain":   scenario_bist_drain();
+            "flush_last":   scenario_flush_last();
+            "handover_wait": scenario_handover_wait();
             default: begin
                 $display("ERROR unknown test %0s", test_name);
                 errors = errors + 1;
