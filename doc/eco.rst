@@ -4,6 +4,14 @@ Functional ECOs
 Release 1.5.1 metal-only ECO
 ----------------------------
 
+The ECO of this section runs at commit 1209690, the last whose Makefile
+includes ``mk/eco.mk``. Release 1.6 carries revision 2 in ``rtl/`` and
+``tb/`` and lays both levels out anew, so the patches in ``eco/``, the
+metal-only stages (``flow/*/metal_eco.tcl``, ``flow/common/metal_eco*.tcl``),
+the scripts they call and the configurations ``signoff/*_eco.toml`` stay in
+the tree outside the build and CI, and the patches no longer apply to main's
+sources.
+
 Release 1.5.1 makes two functional changes on release 1.5's routed layouts in
 the metal and via layers alone, on the spare cells of both levels
 (doc/specification.rst, spare cells; doc/interface.rst, revision 2):

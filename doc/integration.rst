@@ -945,7 +945,9 @@ cluster and outside the scan chains until used (doc/specification.rst,
 spare cells). The chip's cell counts and power include them: they take
 0.0001 mW, all leakage (r30).
 
-Release 1.5.1 uses some of them (doc/eco.rst). The masks that it changes
+Release 1.6 lays both levels out anew with the same clusters and uses none
+of them: all 780 and 52 are left for an ECO. Release 1.5.1's metal-only ECO
+(doc/eco.rst, at commit 1209690) used some of them. The masks that it changed
 are the GDS layers whose shapes differ from release 1.5's, counted by
 ``make masks`` (r31):
 
@@ -957,7 +959,7 @@ lawsonite_ldpc  Metal1 to Metal5, Via1 to Via4      1,523 (Metal2 314, Via2 332)
 ==============  ==================================  ===============================
 
 No base layer (Activ, GatPoly, the implants, NWell, Cont) and no TopMetal
-changes. The spares left for the next ECO:
+changed. The spares that it left:
 
 ==============  ======  ============================================================
 level           left    kinds
@@ -969,7 +971,7 @@ lawsonite_ldpc  30      3 NOR2, 2 OR2, 2 inv_1, 1 MUX2, 2 buf_2, 4 delay cells, 
                         antenna diodes, and their tie cells; no flop
 ==============  ======  ============================================================
 
-Chain 17 leads with the two flops of release 1.5.1 and holds 223 flops.
+In release 1.5.1, chain 17 led with its two flops and held 223 flops.
 
 Status at release 1.4
 =====================

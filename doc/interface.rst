@@ -218,19 +218,23 @@ of symbol v = 60c + k, so beat t holds symbols 2t (bits [23:0]) and 2t + 1
 The first beat accepted after a reset, a power-up or an in_last starts a frame.
 The input buffer checks the length:
 
-* An in_last before beat 180 drops the frame at that beat. The next beat starts
-  a frame.
-* A beat 180 without in_last drops the frame at beat 180. Later beats are
+* An in_last before the 180th beat (beat 179) drops the frame at that beat.
+  The next beat starts a frame.
+* A 180th beat without in_last drops the frame at that beat. Later beats are
   accepted and discarded up to and including the next in_last (a discard run).
 
-Each wrong-length frame counts once as a length drop. in_ready then stays low
-for up to four cycles while the drop is reported.
+Each wrong-length frame counts once as a length drop. After a short frame,
+in_ready then stays low for up to four cycles while the drop is reported (six
+if a long frame's drop is still being reported). A discard run is part of its frame, so in_ready stays high through it while the
+port is open.
 
 Within a frame in_ready stays high while the port is open. It can fall between
 frames. The port is closed while the decoder is off or powering up, while BIST
-runs, during a drain once no frame is in progress, and while both buffer halves
-are taken. in_valid may rise and fall freely, and in_data and in_last are read
-only on a transfer. Frames are decoded and sent in the order they arrived.
+runs, during a drain once no frame is in progress, while both buffer halves
+are taken, and for up to four cycles from a BIST request until BIST starts or
+is refused, within a frame too. in_valid may rise and fall freely, and in_data
+and in_last are read only on a transfer. Frames are decoded and sent in the
+order they arrived.
 
 
 Output stream
@@ -246,7 +250,9 @@ meets every check).
 Once out_valid is high, out_data, out_last and out_status hold until the beat is
 taken. The exceptions are a drain timeout, a supply loss and rst_n, after which
 out_valid falls without out_last and the rest of the frame is lost. While
-out_valid is low the other outputs are don't care (0 after reset).
+out_valid is low the other outputs are don't care. out_data and out_status
+read 0 while the decoder is off and are unknown from power-up until the first
+frame.
 
 While out_ready is low the next decoded frame waits for the serializer and the
 decoder stalls. The input port keeps accepting until both buffer halves are
@@ -368,7 +374,7 @@ The other bits are held in the register file and survive power-down. A 0 from
 a clamp always reads as safe: not busy, not running.
 
 * CAPABILITY[11:8] is the revision of the register map. It reads 2 from
-  revision 2 (release 1.5.1), which adds IRQ_STATUS[5] and IRQ_ENABLE[5] and takes
+  revision 2 (release 1.6), which adds IRQ_STATUS[5] and IRQ_ENABLE[5] and takes
   CONTROL[3:0] = 0 as the iteration maximum, so CAPABILITY resets to
   0x4C4402A3. Revision 1 (releases 1.2 to 1.5), which added UNCORRECTED,
   reads 1 (0x4C4401A3). In releases 1.0 and 1.1 the field reads 0 and
@@ -447,12 +453,12 @@ and IRQ_STATUS[2] and leaves any request in progress alone.
 A forwarded request clears STATUS[3] to STATUS[5] and stays in progress until
 the decoder reports done or refused. The decoder answers within four clk cycles
 by starting (STATUS[2] rises) or refusing. It refuses when a beat, frame or
-output is held anywhere, or a drain is in progress. The march is March C-, ten
-operations on each of the 256 addresses (2,560 in all), so BIST ends no
-sooner than 2,560 and no later than 3,000 clk
-cycles. The input port is closed while BIST runs. The request ends with
-STATUS[3] set and STATUS[4] giving the result (IRQ_STATUS[1]), or with
-STATUS[5] set (IRQ_STATUS[2]).
+output is held anywhere, a discard run goes on, or a drain is in progress. The
+march is March C-, ten operations on each of the 256 addresses (2,560 in all),
+so BIST ends no sooner than 2,560 and no later than 3,000 clk cycles. The
+input port is closed while BIST runs. The request ends with STATUS[3] set and
+STATUS[4] giving the result (IRQ_STATUS[1]), or with STATUS[5] set
+(IRQ_STATUS[2]).
 
 A request still in progress when the decoder goes off or into reset is
 withdrawn and reported as refused, so every forwarded request ends in done or
@@ -501,6 +507,8 @@ doc/integration.rst.
   ends, the frame in decoding. The check- and variable-node units have no
   abort, so a frame in decoding is dropped at the end of the phase in progress.
   Each counts once as a power drop, and STATUS[6] and IRQ_STATUS[3] are set.
+  A flush ends a discard run without a power drop, since its frame was counted
+  as a length drop.
 * When nothing is held any more, the decoder is isolated and reset, and pwr_ack
   rises.
 
@@ -619,9 +627,11 @@ Requests that meet
      - A frame taken for decoding before the decoder sees the drain is decoded
        and sent. Any other complete frame is dropped as a power drop.
    * - drain timeout against out_last
-     - A beat taken on the edge at which the decoder first sees the flush is
-       delivered. If it was out_last, the frame is complete and is not
-       counted as a drop.
+     - A beat taken on the edge at which the decoder first sees the flush (at
+       ldpc_core the second clk edge after the first at which cfg_flush is
+       high, at the top the third after the edge that ends the counted cycle
+       reaching PD_TIMEOUT) is delivered. If it was out_last, the frame is
+       complete and is not counted as a drop.
    * - drain timeout on the edge that nothing is held any more
      - The power-down starts without a flush and no timeout is reported.
    * - pwr_req falling during a drain
@@ -644,9 +654,10 @@ ldpc_core boundary
 ==================
 
 ldpc_core is hardened and signed off on its own. Its ports keep the top's names
-where they continue a top port. Every output is a flop and reads 0 while the
-domain reset is asserted. The ``cfg_*`` and ``sts_*`` paths to and from the aclk
-register file are synchronous paths of one clk period.
+where they continue a top port. Every output is a flop. All but out_data and
+out_status read 0 while the domain reset is asserted. Those two have no reset.
+The ``cfg_*`` and ``sts_*`` paths to and from the aclk register file are
+synchronous paths of one clk period.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +724,8 @@ register file are synchronous paths of one clk period.
    * - sts_converged, sts_iterations[3:0]
      - out
      - level
-     - result of the last frame handed over, changes with sts_frame_done
+     - result of the last frame handed over, changes two clk edges before
+       sts_frame_done rises and holds until the next frame's
    * - sts_drop_length
      - out
      - pulse

@@ -184,8 +184,8 @@ all 720 edges and forms the decisions and the syndrome. The syndrome of check
 frame is done, converged, with 0 iterations. Otherwise iterations
 it = 1, 2 and so on each run one check-node phase and one variable-node phase,
 which gives new decisions and a new syndrome. A zero syndrome ends the frame as
-converged with count it. Reaching the limit ends it as not converged with count
-equal to the limit.
+converged with count it, also in the iteration that reaches the limit. Reaching
+the limit ends it as not converged with count equal to the limit.
 
 The limit is latched from cfg_iter_limit when the frame is taken for decoding
 and clamped to 1 to 10: 0 selects the iteration maximum of 10, and 11 to 15
@@ -364,18 +364,19 @@ reset.
 
 On a rising edge the core first closes the input port and clears its BIST
 flags (timing in doc/interface.rst). One edge later it checks the whole
-decoder. If no beat, frame or output is held anywhere, and cfg_port_enable is
-high with cfg_drain and cfg_flush low, BIST starts. Otherwise the port reopens
-and the request is refused. Because the port closes before the check, a beat
-accepted on the same edge as the request is seen by the check, and BIST cannot
-overwrite an accepted beat.
+decoder. If no beat, frame or output is held anywhere, no discard run goes on,
+and the core sees cfg_port_enable high with cfg_drain and cfg_flush low, BIST
+starts. Otherwise the port reopens and the request is refused. Because the port
+closes before the check, a beat accepted on the same edge as the request is
+seen by the check, and BIST cannot overwrite an accepted beat.
 
 Sequencer rules
 ---------------
 
-* A frame is taken for decoding only while cfg_drain is low. A frame taken on an
-  edge before the first edge at which the core sees cfg_drain is decoded and
-  output in full, unless the flush comes first.
+* A free decoder takes a complete frame on the clk edge after the one that
+  accepts its last beat. A frame is taken for decoding only while cfg_drain is
+  low. A frame taken on an edge before the first edge at which the core sees
+  cfg_drain is decoded and output in full, unless the flush comes first.
 * A decoded frame is copied into the serializer only when the previous frame's
   out_last has been accepted. Until then the decoder stalls.
 * While cfg_flush is high, the frame in decoding runs to its end and is then
@@ -383,8 +384,8 @@ Sequencer rules
 * Each status event leaves as a separate two-cycle pulse, at least two cycles
   low between pulses of one kind. The core keeps a count of pending drop pulses
   (up to four frames can be held at a flush) and holds sts_busy high until they
-  are sent. After a length drop, in_ready stays low until that drop's pulse has
-  been sent, so short frames back to back cannot outrun the count.
+  are sent. After a short frame's drop, in_ready stays low until that drop's
+  pulse has been sent, so short frames back to back cannot outrun the count.
 * sts_busy is a flop, high when a beat, frame or output is held anywhere, BIST
   runs, a status pulse is pending, or cfg_drain is high with in_ready high.
 * sts_stream_wait is a flop, high while cfg_drain is high and the drain is
@@ -392,6 +393,8 @@ Sequencer rules
   with in_valid low, any cycle of a discard run, or out_valid high with
   out_ready low. A discard run counts even while beats arrive, because a
   demodulator that never sends in_last would otherwise hold the drain open.
+  It shows a cycle's condition on the next clk edge, and a change of cfg_drain
+  two edges later.
 * The iteration limit is latched from cfg_iter_limit on the clk edge that
   takes a frame for decoding, through the clamp limit_clamped: 0 gives 10,
   the iteration maximum (revision 2; 1 in revision 1 and before), 1 to 10 stay, and
@@ -429,8 +432,7 @@ iteration maximum at CONTROL = 0. The requirements of revision 1 are:
    0x4C4401A3 in revision 1 (releases 1.2 to 1.5). The field reads 0 in
    releases 1.0 and 1.1.
 
-Revision 2 is release 1.5.1, made as a metal-only ECO on release 1.5's layouts
-(doc/eco.rst). Its requirements are:
+Revision 2 is the register map of release 1.6. Its requirements are:
 
 1. IRQ_STATUS[5], uncorrected frame, is set by the frame-done event of a
    frame handed to the serializer with converged = 0: the captured frame-done
