@@ -3,7 +3,7 @@
 # parasitics of both levels, the chip's constraints for each mode, the power
 # intent and the IR maps. Every view is then read back by another program than
 # the one that wrote it, and readback.txt holds the verdicts.
-VIEWS_RELEASE := 1.4
+VIEWS_RELEASE := 1.6
 VIEWS_THREADS ?= 4
 STA           ?= sta
 OPENROAD      ?= openroad
