@@ -344,7 +344,7 @@ GRADE_FAULT := $(CHECKS_SCRATCH)/grade_designs_fault
 grade-designs-fault:
 	@rm -rf $(GRADE_FAULT) && mkdir -p $(GRADE_FAULT)/designs
 	@cp design.json $(GRADE_FAULT)/ && cp designs/*.json $(GRADE_FAULT)/designs/
-	@sed -i 's/"+test=stall"/"+test=stall +seed=2"/' $(GRADE_FAULT)/design.json
+	@sed -i 's/"+test=workload"/"+test=workload +seed=2"/' $(GRADE_FAULT)/design.json
 	@! cmp -s design.json $(GRADE_FAULT)/design.json || { echo "the run was not changed"; exit 1; }
 	@if python3 scripts/grade_designs.py --check --root $(GRADE_FAULT) > $(GRADE_FAULT)/check.log 2>&1; then \
 	  echo "a stale 6.0 ns description passed"; exit 1; fi
