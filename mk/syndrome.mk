@@ -6,7 +6,7 @@
 BUILD           ?= build
 SYNDROME_FAULT  := $(BUILD)/checks/syndrome_fault
 SYNDROME_RUNS   ?=
-SYNDROME_EXPECT ?= test=converge
+SYNDROME_EXPECT ?= test=converge,then=limit_zero
 
 .PHONY: syndrome-fault
 syndrome-fault:
