@@ -66,6 +66,12 @@ r30    0f12c7a     lawsonite_ldpc  sign-off       +0.867   0.000    +0.149  0   
 r30    0f12c7a     top, 6.0 ns     sign-off       +0.201   0.000    +0.149  0         0    2,133, 0.035 mm2    r30-spares-signoff
 r31    (main)      ldpc_core       metal ECO      +0.123   0.000    +0.079  0         0    116,354, 1.88 mm2   r31-metal-eco
 r31    (main)      lawsonite_ldpc  metal ECO      +0.202   0.000    +0.021  0         0    2,133, 0.035 mm2    r31-metal-eco
+r32    915ae2c     ldpc_core       6.0 ns ECO     +0.142   0.000    +0.077  0         0    116,164, 1.88 mm2   r32-release-1.6-layout
+r32    915ae2c     lawsonite_ldpc  6.0 ns trim    +0.218   0.000    +0.082  0         0    2,237, 0.036 mm2    r32-release-1.6-layout
+r33    5a92faf     ldpc_core       sign-off       +0.858   0.000    +0.108  0         0    116,164, 1.88 mm2   r33-release-1.6-signoff
+r33    5a92faf     block, 6.0 ns   sign-off       +0.192   0.000    +0.108  0         0    116,164, 1.88 mm2   r33-release-1.6-signoff
+r33    5a92faf     lawsonite_ldpc  sign-off       +0.738   0.000    +0.116  0         0    2,237, 0.036 mm2    r33-release-1.6-signoff
+r33    5a92faf     top, 6.0 ns     sign-off       +0.222   0.000    +0.116  0         0    2,237, 0.036 mm2    r33-release-1.6-signoff
 =====  ==========  ==============  =============  =======  =======  ======  ========  ===  ==================  =======================
 
 Release 1.3: r13 is the checkpoint, release 1.2 folded into the sources with
@@ -91,6 +97,13 @@ mutant draws before and after, neither a layout run. r25 is ``make signoff
 RELEASE=1`` from a clean checkout: both levels SIGNOFF PASS on release
 1.3.1's layouts, every own check PASS, then ``make views``; a first run on
 7b9038e failed gatesim on the three fault runs (r24).
+
+Release 1.6: r32 holds the five faults' tests before and after their mend
+and the layout attempts; its rows are the flow's figures at 6.0 ns after the
+ECO stage and the top's trim. r33 is the whole sign-off of that layout with
+``--record`` at both grades on the main build, one row a level and grade;
+its setup column is at each row's grade. Releases 1.5 and 1.5.1 (r30, r31)
+were not released.
 
 Release 1.4: r26 is the trial of the 6.0 ns grade's constraints on release
 1.3.2's RTL and flow. Its rows are the flow's figures at 6.0 ns after the
