@@ -5,9 +5,10 @@ Lawsonite-LDPC interface
 The block takes a demodulator stream on its west edge and sends decoded frames
 out on its east edge, both on clk. Software reaches it through an AXI4-Lite
 slave on aclk on the south edge, where the chip's power controller also drives
-two asynchronous levels and reads a third. Every output port is driven from a
-flop, or from a clamp on a flop, so no input reaches an output in the same
-cycle and no ready waits for its valid.
+two asynchronous levels and reads a third. Every output port is driven from
+flops: directly, through a clamp, or, for in_ready and the AXI awready, wready
+and arready, through logic whose inputs are flops only. So no stream or AXI
+input reaches an output in the same cycle and no ready waits for its valid.
 
 A transfer on any valid/ready pair happens on a rising edge of the port's clock
 at which both are high. The arithmetic, schedule and power sequencer behind
@@ -225,14 +226,17 @@ The input buffer checks the length:
 
 Each wrong-length frame counts once as a length drop. After a short frame,
 in_ready then stays low for up to four cycles while the drop is reported (six
-if a long frame's drop is still being reported). A discard run is part of its frame, so in_ready stays high through it while the
-port is open.
+if a long frame's drop is still being reported). A discard run is part of its
+frame, so in_ready stays high through it while the port is open.
 
 Within a frame in_ready stays high while the port is open. It can fall between
 frames. The port is closed while the decoder is off or powering up, while BIST
 runs, during a drain once no frame is in progress, while both buffer halves
-are taken, and for up to four cycles from a BIST request until BIST starts or
-is refused, within a frame too. in_valid may rise and fall freely, and in_data
+are taken, after a short frame as above, from the first clk edge at which
+ldpc_core samples cfg_flush high (the first after the edge that ends the
+counted cycle reaching PD_TIMEOUT) until the decoder is off, within a frame
+too, and for up to four cycles from a BIST request until BIST starts or is
+refused, within a frame too. in_valid may rise and fall freely, and in_data
 and in_last are read only on a transfer. Frames are decoded and sent in the
 order they arrived.
 
@@ -251,8 +255,10 @@ Once out_valid is high, out_data, out_last and out_status hold until the beat is
 taken. The exceptions are a drain timeout, a supply loss and rst_n, after which
 out_valid falls without out_last and the rest of the frame is lost. While
 out_valid is low the other outputs are don't care. out_data and out_status
-read 0 while the decoder is off and are unknown from power-up until the first
-frame.
+read 0 while isolation is on, which is while the decoder is off and in
+power-up until step 3. From the release of isolation they are unknown until
+the first frame. A power-up that pwr_good stops after step 3 shows them for
+one cycle before isolation returns (Requests that meet).
 
 While out_ready is low the next decoded frame waits for the serializer and the
 decoder stalls. The input port keeps accepting until both buffer halves are
@@ -497,8 +503,10 @@ doc/integration.rst.
   port accepts until the in_last of a frame in progress (a discard run
   included) and then closes. It closes at once if no frame is in progress.
   Every complete frame not yet taken for decoding, and the frame in progress
-  once it ends, is dropped and counted as a power drop. The frame in decoding
-  finishes and is sent.
+  if it completes, is dropped and counted as a power drop. A frame in
+  progress that ends as a short frame, or as a long frame with its discard
+  run, counts only as a length drop. The frame in decoding finishes and is
+  sent.
 * The drain waits for the stream partners for at most PD_TIMEOUT clk cycles in
   all, counting every cycle in which a frame in progress has in_valid low, a
   discard run goes on, or a beat waits with out_ready low. On expiry the
@@ -537,10 +545,11 @@ Resets
        read 0, and AXI keeps working.
      - If pwr_req is low and pwr_good high, power-up runs at once and in_ready
        rises within 36 clk cycles of the release. A beat held from the first
-       cycle after release is accepted as beat 1 of a frame. An access held
-       from the first aclk cycle after release completes as at any other time
-       and sees the kept registers (IRQ_STATUS[5], IRQ_ENABLE[5], CONTROL as
-       written), with STATUS[0] to STATUS[2] reading 0 until power-up ends.
+       cycle after release is accepted as the first beat (beat 0) of a
+       frame. An access held from the first aclk cycle after release
+       completes as at any other time and sees the kept registers
+       (IRQ_STATUS[5], IRQ_ENABLE[5], CONTROL as written), with STATUS[0] to
+       STATUS[2] reading 0 until power-up ends.
        The first frame taken after power-up latches CONTROL anew, 0 as 10.
    * - aresetn alone
      - The AXI readies, bvalid, rvalid and irq fall at once and no handshake
@@ -641,7 +650,9 @@ Requests that meet
      - Power-up completes, then the drain starts.
    * - pwr_good falling during power-up
      - Power-up stops, the decoder stays off with pwr_ack high, and nothing is
-       reported.
+       reported. If step 3 had released isolation, it is asserted again on the
+       next clk edge, and for that one cycle out_data and out_status show any
+       value, with out_valid, out_last and in_ready low.
    * - pwr_good falling while on or draining
      - Supply loss: isolation at the next clk edge after the synchronizer, then
        off with pwr_ack high. Held frames are lost without a count. STATUS[6]
@@ -654,8 +665,11 @@ ldpc_core boundary
 ==================
 
 ldpc_core is hardened and signed off on its own. Its ports keep the top's names
-where they continue a top port. Every output is a flop. All but out_data and
-out_status read 0 while the domain reset is asserted. Those two have no reset.
+where they continue a top port. Every output but in_ready is a flop. in_ready
+is logic whose inputs are flops only: the input buffer's ready flop, gated by
+the flops of the sequencer and the input buffer that hold the port's state.
+All but out_data and out_status read 0 while the domain reset is asserted.
+Those two have no reset.
 The ``cfg_*`` and ``sts_*`` paths to and from the aclk register file are
 synchronous paths of one clk period.
 
@@ -710,8 +724,9 @@ synchronous paths of one clk period.
    * - sts_busy
      - out
      - level
-     - a beat, frame or output held, BIST running, a status pulse pending,
-       or the port open during a drain
+     - a beat, frame or output held, a BIST request being checked or BIST
+       running, a status pulse pending, or a drop or flush settling (three
+       cycles)
    * - sts_stream_wait
      - out
      - level

@@ -363,8 +363,10 @@ reports done or refused, and withdraws it whenever the decoder is off or in
 reset.
 
 On a rising edge the core first closes the input port and clears its BIST
-flags (timing in doc/interface.rst). One edge later it checks the whole
-decoder. If no beat, frame or output is held anywhere, no discard run goes on,
+flags (timing in doc/interface.rst). The port stays closed for three clk
+cycles, the time a beat taken on the closing edge needs to be written. Then
+the core checks the whole decoder and decides on the fourth edge after the
+closing edge. If no beat, frame or output is held anywhere, no discard run goes on,
 and the core sees cfg_port_enable high with cfg_drain and cfg_flush low, BIST
 starts. Otherwise the port reopens and the request is refused. Because the port
 closes before the check, a beat accepted on the same edge as the request is
@@ -386,8 +388,15 @@ Sequencer rules
   (up to four frames can be held at a flush) and holds sts_busy high until they
   are sent. After a short frame's drop, in_ready stays low until that drop's
   pulse has been sent, so short frames back to back cannot outrun the count.
-* sts_busy is a flop, high when a beat, frame or output is held anywhere, BIST
-  runs, a status pulse is pending, or cfg_drain is high with in_ready high.
+* sts_busy is a flop, high when a beat, frame or output is held anywhere, a
+  BIST request is being checked or BIST runs, a status pulse is pending, or a
+  drop of held frames or the rising edge of cfg_flush is settling (three
+  cycles), even when nothing was held.
+  Once the core has registered cfg_drain, in_ready is high only within a frame
+  in progress, which the first term covers. In the clk cycle before the core
+  registers cfg_drain the port can still take the first beat of a frame,
+  which shows on sts_busy from the next edge; the drain's first eight cycles,
+  in which the power sequencer ignores sts_busy, cover that beat.
 * sts_stream_wait is a flop, high while cfg_drain is high and the drain is
   blocked on the demodulator or on the consumer. That is a frame in progress
   with in_valid low, any cycle of a discard run, or out_valid high with
@@ -510,8 +519,10 @@ supply loss    as power-down, with the timeout status reported in step 1
 state      behaviour
 =========  ====================================================================
 off        Power-up starts whenever pwr_req is low and pwr_good is high.
-power-up   pwr_good low aborts it. The clock stops, the domain reset is asserted
-           and isolation stays on, pwr_ack stays high and nothing is reported.
+power-up   pwr_good low aborts it. The clock stops, the domain reset is asserted,
+           isolation stays on (if step 3 has released it, it is asserted
+           again on the next clk edge), pwr_ack stays high and nothing is
+           reported.
            pwr_req high lets it finish, and the drain then starts at once.
 on         pwr_req high starts the drain. pwr_good low starts supply loss.
 drain      cfg_drain is high. The sequencer counts every cycle in which
